@@ -1,0 +1,581 @@
+emr_demod specification
+=======================
+
+``emr_demod`` is the coil-scan resonance demodulator of the EMR pen digitizer.
+It takes 16 receive ADC channels from the analog front end, runs a 128-point
+sliding DFT over ``BINS`` candidate resonance bins on every channel, and hands
+the controller MCU one record per channel and window (peak bin and
+baseline-corrected magnitude) and two records per frame (pen presence,
+frequency, tip pressure, position and tilt). It is one flat block on IHP SG13G2
+with eight SRAM macros, clocked at 144 MHz.
+
+This document is the reference for the model (``model/``), the RTL and the
+testbench. Ports, registers and record formats are in ``interface.rst``.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` runs at 144 MHz (6.944 ns), 64 times the 2.25 MS/s sample rate.
+  Every unit except the AXI4-Lite front end runs on it.
+* ``axi_clk`` runs at 72 MHz (13.888 ns). It is ``core_clk`` divided by two at
+  the chip top and arrives on its own port, edge-aligned with every other
+  ``core_clk`` edge. The two clocks are timed together, and no path between
+  them has a synchronizer.
+* The skew between the two clock ports must stay within 0.1 ns at every corner
+  (an integration requirement). The SDC adds it to the uncertainty of the
+  paths between the clocks, so the crossings are signed off with it.
+
+Each reset pin is asserted asynchronously by the chip, but inside the block it
+is synchronized on assertion and on release by two flops of its own clock that
+have no asynchronous clear (``emr_reset_sync``). Every flop of the domain is
+reset from that synchronized net, so a reset edge reaches every flop on one
+clock edge and all reset paths are timed as ordinary paths. In the scan modes
+(``scan_mode`` high) the synchronizer is bypassed and the pin drives the
+domain reset directly.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+     - what the other domain sees
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - every core register: configuration to its reset value, sequencer to
+       stop, counters, summaries, record queue, interrupt, baseline-valid
+       bits; the first window after it is fresh. SRAM contents are kept.
+     - the core's in-reset flag is high from the second ``core_clk`` edge
+       after the pin falls until two edges after it rises. The AXI front end
+       then accepts no new transfer, and a transfer in flight completes with
+       SLVERR.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - the AXI front end: no response is pending, every ready and valid
+       output is low, the request to the core is withdrawn.
+     - the core completes the request that it has already taken and then
+       drops its acknowledge. A write that the core had taken takes effect.
+       A request that it had not taken is lost. Scanning goes on.
+
+The minimum lengths cover the synchronizer (two cycles), one full request and
+acknowledge exchange at the slower clock, and margin. Both resets may be
+asserted together from any state. After a reset ends, the first access in the
+first cycle is held off by the ready outputs until the domain is running.
+
+Sample timing
+-------------
+
+The front end sends ``fe_sample`` (16 channels of 12-bit two's complement,
+channel c in bits 12c+11:12c) with a one-cycle ``fe_strobe`` every 64 cycles.
+Both are captured by the west input register. The cycle in which the
+registered strobe is high is phase 0 of a sample period.
+
+The block keeps its own sample timer, a phase counter from 0 to 63 that runs
+free. The timer is aligned (its phase forced to 0 by a registered strobe) only
+while the sequencer is idle: in stop mode, after reset until the first slot,
+and in the resync state after a strobe error. While a scan runs, the lane
+schedule follows the timer alone.
+
+Inside a receive window, a strobe error is either a registered strobe at a
+phase other than 0 or phase 0 without a registered strobe. Outside receive
+windows strobes are not checked while a scan runs. A strobe error aborts the
+window at once (see Strobe errors).
+
+Processed samples
+-----------------
+
+Only samples of receive-window periods are processed. Window position p (0 to
+127) is the index of the period inside its window. For channel c, let x(p) be
+the sample of period p of the current window and x_old(p) the sample at the
+same position of the previous processed window, kept in the delay line. The
+delay line records only processed samples, so idle periods, inactive slots and
+stops change nothing.
+
+A window is fresh when it is the first after a core reset or the first after
+a window with a strobe error. A fresh window takes the state as zero on its
+first update and takes every x_old(p) as zero.
+
+Sliding DFT
+-----------
+
+Bin b (0 to BINS-1) has frequency index k = 30 + b of the 128-point DFT, a
+spacing of 17.58 kHz, from 527.3 kHz (b = 0) to 650.4 kHz (b = 7).
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The quarter-wave table holds Q[j] = round(2047 sin(pi j / 64)) for j = 0 to
+32 (round half away from zero; no value lies on a tie). For an index i from 0
+to 127, with quadrant q = i div 32 and r = i mod 32:
+
+===  ==========  ==========
+ q    C[i]        S[i]
+===  ==========  ==========
+ 0    Q[32-r]     Q[r]
+ 1    -Q[r]       Q[32-r]
+ 2    -Q[32-r]    -Q[r]
+ 3    Q[r]        -Q[32-r]
+===  ==========  ==========
+
+Every value fits 12-bit two's complement (-2047 to 2047).
+
+Update
+~~~~~~
+
+For each channel c, bin b and processed position p, with i = (k p) mod 128 and
+d = x(p) - x_old(p) (13 bits):
+
+* RE(c, b) += d C[i]
+* IM(c, b) += d S[i]
+
+Both 25-bit products are added exactly to 32-bit two's complement state. A
+128-sample sum cannot exceed 128 x 4095 x 2047 < 2^31, and the term that enters
+and the term that leaves use the same table entry, so after the last sample of
+a window that is not aborted the state equals the DFT of that window alone:
+
+  RE(c, b) = sum over p of x(p) C[(k p) mod 128], and IM likewise with S.
+
+This holds for fresh and continued windows, whatever the coil selection, the
+idle time or the stops between them. The model computes spectra this way.
+
+State banks and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane 0 owns channels 0 to 7 and lane 1 channels 8 to 15. Lane entry e = l BINS
++ b holds local channel l (0 to 7) and bin b, so a lane has 8 BINS entries
+(64 at BINS = 8). Lane n keeps RE in macro REn and IM in macro IMn at address
+{0, bank, e}. The bank is the window's parity (a count of windows since reset).
+A window's first update reads the other bank, which holds the closed window's
+final state, and writes its own bank. Later updates read and write their own
+bank, so the closed window's state stays whole through the next window.
+
+Schedule
+~~~~~~~~
+
+Each lane has 64 slots a sample period. In slot e the lane issues the port A
+read of entry e, registers the read data at the macro pins one cycle later,
+multiplies from registered operands (one cycle), adds (one cycle) and drives
+port B with the registered sum. A valid bit travels with every slot's
+operation through each stage of the update and the readout, so an operation
+issued in the last slots of a period completes in the next one whatever that
+period does. No entry is read again before its previous write has completed
+(64 cycles apart).
+
+The readout pass of a window runs in the sample period after its last
+processed sample. In slot e it reads entry e of the closed bank. When the next
+window starts in that period, its first update uses the same read. Otherwise
+the lane runs the reads alone. Both lanes feed the readout in step.
+
+Latency budget at BINS = 8, from the edge at which the west input register
+captures a window's last sample (t0):
+
+======================================================  ================
+step                                                    edge
+======================================================  ================
+last update reads                                       t0+1 to t0+64
+readout pass reads                                      t0+65 to t0+128
+read data registered                                    t0+129
+round and saturate, subtract baseline                   t0+131
+magnitude, peak select                                  t0+134
+last two channel records at the east output register    t0+135, t0+136
+======================================================  ================
+
+The requirement is at most 144 cycles. The RTL may move a step by a cycle or
+two where timing needs it, and the testbench measures the result
+(``FIGURE latency_cycles``). Operand isolation is done by clock-gated operand
+registers, so no gate stands in front of the multipliers and no stage is added
+to the read-add-write loop.
+
+Readout
+-------
+
+For each entry of the closed bank, in slot order:
+
+* Rounding and saturation: R = sat16((RE + 4096) >>> 13), and I likewise
+  (half-up rounding, arithmetic shift, saturation to -32768 and 32767). A
+  full-scale tone at a bin centre (amplitude 2047) gives about 32738.
+* Baseline: the coil's baseline word is read from SB_B two cycles ahead. Each
+  baseline field Bf is a 16-bit signed value in units of 1/16 spectrum LSB.
+  Its integer part is Bi = Bf >>> 4. When the coil's baseline-valid bit is
+  set, the corrected value is Cr = sat16(R - Bri) and Ci = sat16(I - Bii).
+  When it is clear, Cr = R and Ci = I.
+* Magnitude: mag(a, b) = max(\|a\|, \|b\|) + (min(\|a\|, \|b\|) >> 1), with
+  \|-32768\| = 32768. The result is at most 49152 and fits 16 bits unsigned.
+  The corrected magnitude uses (Cr, Ci). The raw magnitude uses (R, I).
+* Peak: per channel, the bin with the largest corrected magnitude. On a tie
+  the lower bin wins.
+* Spectrum store: the rounded (R, I) of every bin of a valid window is written
+  to SB_S at the coil's address. A window with a strobe error writes nothing.
+
+The channel's coil comes from the window's context (Coil map). For each
+channel of a valid window the readout also records, per coil, for the frame:
+
+* measured: the coil was measured by a valid window of this frame.
+* eligible: measured, and its baseline-valid bit was set at that readout.
+* qualify: 2 x peak magnitude < THRESHOLD, from the coil's latest measurement.
+* per axis (X coils 0 to 39, Y coils 40 to 63), the eligible coil with the
+  largest peak magnitude, with its bin. It is replaced only by a strictly
+  larger one, in completion order (windows in order, and inside a window
+  channels 0, 8, 1, 9, ... 7, 15).
+
+A coil measured twice in one frame keeps the later spectrum in SB_S; the
+running maxima see both.
+
+Coil map
+--------
+
+X coil i (0 to 39) is on ADC channel i mod 10 with mux select i div 10. Y coil
+j (0 to 23) is on channel 10 + (j mod 6) with select j div 6. The block
+numbers coils 0 to 39 for X and 40 + j for Y. ``fe_coil_sel`` carries a 2-bit
+select for each channel (channel c in bits 2c+1:2c), so the coil of channel c
+with select s is 10 s + c for c < 10 and 40 + 6 s + (c - 10) otherwise. A
+window therefore measures 10 adjacent-in-select X coils and 6 Y coils, all
+distinct.
+
+Baselines
+---------
+
+SB_B holds one baseline field for every coil, bin and component, in the same
+layout as SB_S. The field is 16-bit signed with 4 fraction bits, so it covers
+-2048 to +2047.94 spectrum LSB. A background beyond that saturates, which is
+far above any no-pen background in a resonance bin.
+
+Each coil has a baseline-valid bit. It is cleared by a core reset and by the
+reload command, and set by an automatic load or by an AXI write to that coil's
+SB_B words. SB_B contents after power-up are unknown, and a coil whose bit is
+clear takes no part in presence, counts as zero in position, and says so in
+its records.
+
+At frame end the baseline pass visits every coil measured in the frame, in
+coil order, with S the rounded spectrum in SB_S:
+
+* valid bit set and the frame pen-absent: Bf' = sat16(Bf + trunc((16 S - Bf)
+  / 64)) for every field (division truncating toward zero). The dead band is
+  under 4 LSB of spectrum.
+* valid bit clear and qualify set: Bf' = sat16(16 S), and the valid bit is
+  set. A coil that the pen reaches (raw peak at or above half the threshold)
+  is never loaded automatically, so a pen resting on the panel at reset does
+  not become part of the baseline.
+* otherwise the word is left as it is.
+
+The valid bit used by the pass is the one at pass time. The pass takes two
+SB_B cycles per word (read, then write).
+
+Frames
+------
+
+A frame is a list of one to four windows, each with its own coil selection. A
+coarse-search frame is the four mux selects in turn (selection s on every
+channel), so it measures all 64 coils. A fine-scan or hover frame is the MCU's
+list (``COIL_LIST0`` to ``COIL_LIST3``, ``FRAME_LEN`` windows). A
+neighbourhood of seven coils on the Y axis needs two windows.
+
+At each window's first sample the sequencer captures the window's context:
+coil selection, mode, frame number, position in the frame, last-in-frame, and
+the fresh flag. A strobe error sets the context's error flag. The context
+travels with the window to its readout, records and the frame-end work, so
+nothing after the last sample reads the sequencer's current state.
+
+Frame-end work
+~~~~~~~~~~~~~~
+
+It starts when the readout of the frame's last window has completed, and runs
+in this order. It ends within 1,500 cycles, well before the next readout.
+
+1. Presence. M* is the larger of the two axis maxima (X wins a tie), and the
+   strongest coil and k* are that maximum's coil and bin. The frame is
+   pen-present when an eligible coil exists and M* >= THRESHOLD.
+2. Tracker (pen-present frames). It reads the strongest coil's corrected
+   values at bins k*-1, k*, k*+1 from SB_S and SB_B.
+3. Position (pen-present frames), X axis then Y axis.
+4. The two frame records are queued.
+5. Baseline pass.
+
+Frequency tracker
+~~~~~~~~~~~~~~~~~
+
+With X(b) the strongest coil's corrected complex value at bin b (integers):
+
+* a = X(k*-1) - X(k*+1), and b = 2 X(k*) - X(k*-1) - X(k*+1)
+* num = Re(a) Re(b) + Im(a) Im(b), and den = Re(b)^2 + Im(b)^2
+* frac = clamp(trunc(256 num / den), -128, 127), an 8-bit signed bin fraction
+
+frac is 0 when k* is 0 or BINS-1, or den is 0. The frequency code is f = 256
+k* + frac, and the tip pressure is pressure = clamp(PRESS_ZERO - f, 0, 2047),
+since the pen's resonance falls as the tip is pressed.
+
+Position and tilt
+~~~~~~~~~~~~~~~~~
+
+For each axis (X coils 0 to 39, Y coils 0 to 23 as j), let i_c be the axis's
+strongest eligible coil. For offsets o from -3 to 3, m(o) is the corrected
+magnitude at bin k* of coil i_c + o when that coil lies on the axis and is
+eligible in this frame, and 0 otherwise (not measured, baseline not valid,
+invalid window, or past the end of the axis). The raised-cosine weights are
+
+  W(-3..3) = 37, 128, 219, 256, 219, 128, 37   (round(256 (1 + cos(pi o / 4)) / 2))
+
+and
+
+* den = sum W(o) m(o), num = sum o W(o) m(o)
+* position = 256 i_c + trunc(256 num / den), or 256 i_c when den is 0, in 1/256
+  coil pitch (16 bits unsigned)
+* L = sum over o < 0 of W(o) m(o), R = sum over o > 0 of W(o) m(o)
+* tilt = trunc(127 (R - L) / (R + L)), or 0 when R + L is 0 (8 bits signed,
+  -127 to 127)
+
+An axis with no eligible coil gives position 0, tilt 0 and its valid flag
+clear. All divisions truncate toward zero and share one sequential signed
+divider (``emr_divider``, 48-bit dividend, 40-bit divisor).
+
+Sequencer
+---------
+
+A slot is an excitation burst of BURST periods (``fe_tx_en`` high), a settling
+time of SETTLE periods, one receive window of 128 periods (``fe_rx_window``
+high) and a guard time of GUARD periods. BURST, SETTLE and GUARD may be zero.
+``fe_coil_sel`` carries the slot's selection for the whole of an active slot
+and is zero otherwise. ``fe_tx_coil`` carries TX_COIL during the burst.
+``fe_tx_drive`` is a square wave during the burst, high for TX_HALF cycles and
+low for TX_HALF cycles, starting high on the burst's first cycle, and low
+otherwise.
+
+Modes:
+
+====  ===========  ==================================================
+code  mode         slots
+====  ===========  ==================================================
+0     stop         none; the sequencer is idle
+1     coarse       frames of 4 windows, selection s on every channel
+                   in window s; one slot in DUTY active
+2     hover        frames from the coil list; one slot in DUTY active
+3     fine         frames from the coil list; every slot active
+====  ===========  ==================================================
+
+An inactive slot has the same length as an active one and drives nothing.
+After a commit the slot count restarts, so the first slot is active.
+
+Commit
+~~~~~~
+
+MODE, SLOT_TIMING, TX_CONFIG and the coil lists are written to shadow
+registers. A write of 1 to ``APPLY`` sets apply-pending. At a commit instant
+with apply-pending set, the whole shadow set becomes active at once and
+apply-pending clears. The commit instants are:
+
+* in stop mode (and after reset), every period start;
+* while scanning, the start of the last period of an active slot that holds a
+  frame's last window, so every frame uses one complete list;
+* in the resync state, the aligning strobe, when the aborted window was the
+  last of its frame.
+
+The new settings take effect from the next period. A write that lands in the
+same cycle as a commit instant waits for the next one. Frames therefore
+always complete, and a window always has exactly 128 processed samples or is
+aborted by a strobe error.
+
+Strobe errors
+~~~~~~~~~~~~~
+
+A strobe error aborts the window at once: no later sample of it is processed,
+its error flag is set, the strobe error counter counts one and the IRQ bit is
+set. The readout pass still runs in the next period of the timer, and the
+window's 16 channel records are sent with the error flag set and zero bin and
+magnitudes. It writes no spectrum, sets no measured bits and takes no part in
+presence or position. If it was the last window of its frame, the frame ends
+as usual.
+
+After that readout period the sequencer is in the resync state: it drives
+nothing and lets the next registered strobe align the timer. The period that
+the aligning strobe starts is idle (it is a commit instant when the aborted
+window ended a frame), and the next slot begins one period later. The next
+window is fresh. Only the disturbed window is lost, however many windows run
+back to back.
+
+Records
+-------
+
+Channel records leave in completion order, then the frame's two records. Each
+summary is kept in its own register (16 channel summaries, frame records A and
+B) until sent. A queue of summary indices keeps the completion order. A new
+result for a summary that is still unsent overwrites it in place (keeping its
+place in the queue), sets the overrun flag in the new record and the sticky
+overrun bit. The east output register loads the next record whenever it is
+empty or ``mcu_rec_ready`` is high, and ``mcu_rec_ready`` drives that load
+enable directly, so no record is lost or repeated.
+
+Test and power
+--------------
+
+* Full scan, inserted by the flow: chains 0 to 6 on ``core_clk``, balanced,
+  and chain 7 on ``axi_clk``. No chain mixes clocks or ends on a
+  synchronizer's first stage. In ``shift``, ``scan_en`` holds every clock gate
+  open, and ``scan_mode`` bypasses the reset synchronizers.
+* While ``scan_mode`` is high, the ``fe_`` outputs, ``mcu_rec_valid`` and
+  ``mcu_irq`` are held at their reset values by a gate after the port register.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``emr_clock_gate``, with the test
+  enable on ``scan_en``, on every register bank with an enable. Each unit's
+  branch also has a root gate near the clock entry (lane 0, lane 1, ingress
+  and twiddle, readout and spectrum store, tracker, position and divider,
+  records, register block), driven by the sequencer's enables. Only the sample
+  timer, the slot counters and the synchronizers run free. Idle macros have
+  their memory enables low.
+
+Power budget
+~~~~~~~~~~~~
+
+Coarse search at one slot in eight meets 15% of fine-scan power only if the
+always-running power is about 3% of the active power. With the active power
+estimated at 7.5 mW, that leaves about 0.2 mW for the free-running timer,
+counters, synchronizers, root gates and clock trunk. The coarse and hover
+ratios are measured from the bench workloads on the synthesized netlist first
+and on the final netlist with parasitics.
+
+Memories
+--------
+
+=============  ==================================  ===========================================  ===================
+instance       macro                               organization                                 accesses a period
+=============  ==================================  ===========================================  ===================
+DL0, DL1       RM_IHPSG13_1P_256x48_c2_bm_bist     4 channels of 12 bits a word, 2 words a       2 reads, 2 writes
+                                                   sample, address {p, half}; DL0 channels
+                                                   0 to 7, DL1 channels 8 to 15
+RE0 IM0 RE1    RM_IHPSG13_2P_256x32_c2_bm_bist     address {0, bank, entry}; upper half spare   64 port A reads,
+IM1                                                                                             64 port B writes
+SB_S           RM_IHPSG13_1P_256x64_c2_bm_bist     two bins of one coil a word, address          readout writes,
+                                                   {coil, bin pair}                              tracker and
+                                                                                                 position read
+SB_B           RM_IHPSG13_1P_256x64_c2_bm_bist     same layout as SB_S                           readout reads,
+                                                                                                 pass reads/writes
+=============  ==================================  ===========================================  ===================
+
+Every macro sits behind its wrapper (``emr_sram_delay``, ``emr_sram_state``,
+``emr_sram_spectrum``), with A_DLY and B_DLY tied high and the BIST inputs
+tied off. SRAM contents are not reset.
+
+Timing
+------
+
+* The SRAMs give read data 5.2 to 5.4 ns after the clock at the slow corner,
+  against 6.944 ns, so each read data register is placed at the macro pins and
+  the SRAM clock pins are tapped about 0.5 ns ahead of their registers.
+* SRAM input hold is 0.9 to 1.4 ns at the slow corner and about 0.4 ns at the
+  fast one, more than the early SRAM clock covers. We budget one delay cell
+  (``sg13g2_dlygate4sd3_1``) for each of the about 500 driven SRAM inputs,
+  about 8,000 um2, in the pin strips beside the macros.
+* Each 13x12 multiply takes one cycle from registered operands, and each add
+  one cycle.
+* The three ready inputs (``mcu_rec_ready``, ``s_axi_rready``,
+  ``s_axi_bready``) are not registered. The east path has about 2 ns of slack.
+* No multicycle or false path inside a clock is used. The reset pins carry a
+  set_max_delay with a false hold path, since they are asynchronous inputs
+  that reach only the synchronizers.
+
+Floorplan
+---------
+
+The macros are 596 x 119 um (DL), 703 x 137 um (state) and 784 x 119 um (SB),
+0.713 mm2 in all. With the estimated 0.55 mm2 of cells, 53% starting
+utilization gives a core of about 2.38 mm2, about 2010 x 1185 um at 1.7:1.
+The outline is fixed at RTL freeze from the frozen netlist. Macros are not
+rotated, and each row faces its pins to the logic that uses them.
+
+=========================  ===============================================  ===========  ===================
+row, south to north        macros, west to east                             orientation  pins face
+=========================  ===============================================  ===========  ===================
+S, on the south core edge  RE0, IM0                                         MX           lane 0 channel
+L                          DL0 on the west edge, SB_B on the east edge      MX           middle channel
+U                          DL1 on the west edge, SB_S on the east edge      R0           middle channel
+N, on the north core edge  RE1, IM1                                         R0           lane 1 channel
+=========================  ===============================================  ===========  ===================
+
+* The middle channel holds the ingress at its west end between DL1 and DL0,
+  the sequencer, twiddle table and differences in the centre, and the readout,
+  spectrum store, tracker, position and records at its east end between SB_S
+  and SB_B. The ``fe_`` pins are on the west edge of this channel and the
+  ``mcu_`` pins on its east edge, so the 192-bit sample bus enters the ingress
+  directly and crosses no macro.
+* Each lane sits in its channel beside its own state macros. Between a lane
+  and the middle channel only 13-bit differences, the 24-bit twiddle, control
+  and the readout data cross, through the gap between DL and SB.
+* The north-east corner holds the AXI front end and register block, with the
+  ``s_axi_`` pins above it. The south-east corner holds the clock, reset and
+  scan pins.
+* Power grid: Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+  straps that are the block's supply pins. Metal5 straps cross each macro's
+  Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS). TopMetal2 is
+  left to the chip top. Signals route on Metal1 to Metal5.
+
+IR budget
+~~~~~~~~~
+
+The block's limit is 3% per rail (32 mV at 1.08 V). The chip top's own share
+of the drop comes on top of it.
+
+Units and their interfaces
+--------------------------
+
+=======================  ==========================================================================
+module                   function
+=======================  ==========================================================================
+``emr_ingress``          west input register, delay-line control, prefetch of x_old, 16 differences
+                         of 13 bits, the ``fe_`` output registers and their scan-mode gate
+``emr_twiddle``          quarter-wave table, one (C, S) pair a slot shared by both lanes
+``emr_dft_lane`` (x2)    one bin update a cycle, read-modify-write of RE and IM, ping-pong banks,
+                         the readout reads
+``emr_readout``          rounding and saturation, baseline subtraction, magnitudes, peak per
+                         channel, per-coil frame context, channel summaries
+``emr_spectrum_store``   SB_S and SB_B port arbitration, baseline-valid bits, frame-end sequence
+                         and baseline pass
+``emr_freq_tracker``     three-point interpolation and pressure map
+``emr_position``         seven-coil centroid and tilt for each axis
+``emr_divider``          sequential signed divider, truncating toward zero
+``emr_sequencer``        sample timer, strobe checks, slots, modes, commit, window context, the
+                         enables of every unit a period ahead
+``emr_axi_frontend``     AXI4-Lite slave on ``axi_clk``, request and acknowledge to the core
+``emr_registers``        register block on ``core_clk``, SB access requests, interrupt
+``emr_records``          summaries, completion-order queue, east output register
+``emr_clock_gate``       wrapper of ``sg13g2_slgcp_1``
+``emr_reset_sync``       two-flop reset synchronizer with the scan-mode bypass
+``emr_sram_delay``       wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
+``emr_sram_state``       wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
+``emr_sram_spectrum``    wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+=======================  ==========================================================================
+
+Phases below count the cycles of a sample period, phase 0 being the cycle in
+which the registered strobe is high (or would be).
+
+Sequencer to engine
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer gives the timer ``phase`` every cycle and, for each period, the
+control of the next period, stable from phase 63 of the period before:
+``next_update`` (a window sample is processed), ``next_pos`` (p),
+``next_fresh``, ``next_bank``, ``next_readout`` (a readout pass runs) and
+``next_readout_bank``. The ingress, each lane and each macro wrapper register
+their own copy at the end of phase 63. A strobe error found at phase 63 counts
+as found in the next period, so the control of a period never changes after
+phase 62.
+
+In an update period the sample is in the west input register during phase 0,
+slot e issues its port A read in phase e, and the read data is registered at
+the end of phase e+1. In a readout period the lanes give the read data of
+entry e, registered, with ``readout_valid`` in phase e+2 (phases 0 and 1 of
+the following period for the last two entries).
+
+Readout to records
+~~~~~~~~~~~~~~~~~~
+
+The readout writes at most one summary a cycle: a complete channel record
+(overrun bit clear) with its channel index, lane 0's channel one cycle before
+lane 1's. The frame-end sequence writes frame record A, then B. The records
+unit sets the overrun bit where it replaces an unsent summary.
+
+Registers to spectrum store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block gives THRESHOLD, PRESS_ZERO, the reload command, and one SB
+request at a time (macro, write, word address, half, data and byte strobes),
+which the store acknowledges once it is done, with the read data. The store
+gives the baseline-valid bits, the frame-end busy flag, the count of ended
+frames and the frame-done event.
