@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second reading of
+the plan against the requirements added cases S1 to S6. Every fix below is in
+the specification. The last column names the bench run (``+test=NAME``) or the
+flow run that covers the case.
+
+The budgets were recomputed in the first round (latency 136 cycles against
+144, throughput, the SRAM read path at the slow corner, the west and north
+port budgets, the floorplan at 53% utilization and the IR budget) and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Back-to-back fine windows with a new selection written during window
+       n. The shadow loads at the slot boundary, so window n's readout,
+       records, baseline pass and position map channels to the next window's
+       coils.
+     - serious
+     - A window context (selection, mode, frame number and position, fresh
+       flag, error flag) is captured at the window's first sample and travels
+       with it. Post-window units start on a pending window or frame.
+     - ``selection``
+   * - R2
+     - SB_B holds power-up data after reset. The first coarse window
+       subtracts it, is judged pen-present, and the baseline pass never runs.
+     - serious
+     - Coils with a clear baseline-valid bit take no part in presence, count
+       as zero and are flagged. They load at frame end (see S2). A command
+       clears the valid bits.
+     - ``baseline``
+   * - R3
+     - Baselines tracked per window: a pen tail seen by one coarse window is
+       pulled into a baseline. No single window holds seven adjacent Y coils.
+     - serious
+     - Frames of one to four windows. Presence, tracking, tracker and
+       position are decided at frame end from the coils measured in the
+       frame. A coil not measured counts as zero.
+     - ``baseline``, ``edges``
+   * - R4
+     - A mode write 20 cycles before a slot boundary gives a 127-sample
+       window, and the phase or state is wrong until reset.
+     - serious
+     - The shadow set commits at one instant, the start of the last period
+       before the boundary (at a frame boundary, see S1). Later writes wait.
+     - ``commit``
+   * - R5
+     - An AXI reset 0.5 ns before a core edge clears the address flops before
+       the request, and the core writes register 0. A core reset during a read
+       returns wrong data with OKAY.
+     - serious
+     - Every flop that the other clock or a port reads is reset from its
+       domain's synchronized reset (see S3).
+     - ``resets``
+   * - R6
+     - With gates only at the register banks, coarse search comes to about
+       37% of fine-scan power and hover to about 46%.
+     - serious
+     - A root clock gate for each unit's branch near the clock entry, driven
+       by the sequencer's enables. Only the timer, slot counters and
+       synchronizers run free.
+     - power of ``workload``, ``hover`` and ``coarse`` on the synthesized and
+       the final netlist
+   * - R7
+     - A registered ``mcu_rec_ready`` loses a record when the MCU drops ready.
+       The same fault repeats an AXI read response.
+     - serious
+     - The three ready inputs drive their output registers' load enables
+       directly.
+     - ``backpressure``
+   * - R8
+     - Slot 63 writes in the next period. With no window in that period,
+       entries 61 to 63 are never written.
+     - serious
+     - A valid bit travels with each slot's operation through every stage.
+     - ``idle``
+   * - R9
+     - A strobe one cycle early is ignored, and the readout waits for the next
+       accepted strobe. If strobes stop, the records never leave.
+     - serious
+     - The lane schedule runs from the block's own timer. A strobe error
+       aborts the window and marks its records invalid.
+     - ``strobe``
+   * - R10
+     - A 16-bit baseline with a truncated 1/64 step has a dead band of 63 LSB.
+     - minor
+     - Baseline fields keep 4 fraction bits, with saturation.
+     - ``baseline``
+   * - R11
+     - Scan shift toggles ``fe_tx_drive`` and ``fe_tx_en`` and raises
+       ``mcu_rec_valid`` and ``mcu_irq``.
+     - minor
+     - These outputs are held at reset values while ``scan_mode`` is high.
+     - scan shift simulation
+   * - R12
+     - The baseline pass reads word w, AXI writes w in a free cycle, and the
+       pass then writes a value computed from the old word.
+     - minor
+     - AXI waits for the whole pass. An AXI baseline write sets the coil's
+       valid bit.
+     - ``sbaccess``
+   * - R13
+     - SRAM input hold is 0.9 to 1.4 ns slow and 0.4 ns fast, more than the
+       early SRAM clock covers.
+     - minor
+     - One delay cell budgeted for each of about 500 driven SRAM inputs.
+     - hold at both corners after the clock tree, with the buffer count
+   * - S1
+     - The MCU rewrites the list of a two-window frame after window 0. A
+       commit at the next slot boundary gives a frame of two lists, and the
+       strongest coils are never measured. A commit between the list's
+       writes mixes old and new entries.
+     - serious
+     - Commit only at a frame boundary (or in stop), and only after the MCU
+       has written APPLY.
+     - ``commit``
+   * - S2
+     - A pen resting on the panel at reset is loaded into the baseline. When
+       it is lifted the corrected value stays large, the frame stays
+       pen-present and the baseline never recovers.
+     - serious
+     - A coil loads automatically only when its raw peak is below half the
+       threshold. Otherwise it stays invalid and flagged until a later frame
+       qualifies or the MCU writes it.
+     - ``baseline``
+   * - S3
+     - The synchronizer output falls asynchronously into the synchronously
+       reset crossing flops. The request flop misses the reset while the
+       address and data flops clear, and the core writes register 0.
+     - serious
+     - Assertion is synchronized too (two flops without asynchronous clear),
+       every internal reset comes from them, and the reset paths are timed as
+       ordinary paths.
+     - ``resets``, setup and recovery timing
+   * - S4
+     - Back-to-back windows after a strobe phase shift: the timer aligns only
+       while no window runs, which never happens, so every later window is
+       invalid.
+     - serious
+     - After a strobe error the window ends, its readout finishes, and the
+       timer aligns to the next strobe before the next slot.
+     - ``strobe``
+   * - S5
+     - A window with a strobe error still writes SB_S, sets measured bits and
+       loads a half-size baseline, which then makes every frame pen-present.
+     - serious
+     - The error flag travels in the window context. Such a window writes no
+       spectrum, sets no measured bits and takes no part in presence or
+       position.
+     - ``strobe``
+   * - S6
+     - The top delivers ``axi_clk`` 0.2 ns late. A crossing signed off with
+       zero hold slack is then 0.15 ns short, and the AXI master reads torn
+       data with OKAY.
+     - serious
+     - The integration notes limit the skew between the two clock ports to
+       0.1 ns, and the SDC adds it to the uncertainty of the paths between
+       the clocks.
+     - setup and hold in ``func`` at both corners
