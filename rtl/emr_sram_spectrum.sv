@@ -1,0 +1,64 @@
+// Single-port 256x64 spectrum or baseline macro with its read data register.
+module emr_sram_spectrum (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,    // memory enable for this cycle
+  input  logic        write,     // write when set, read otherwise
+  input  logic [7:0]  address,
+  input  logic [63:0] wdata,
+  input  logic [63:0] mask,      // bit write mask
+  output logic [63:0] rdata      // registered, two cycles after the read request
+);
+
+  logic [63:0] macro_dout;
+  logic        read_pending;
+  logic        data_clk;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // READ DATA REGISTER
+  // The macro gives its data about 5.3 ns after the clock at the slow corner,
+  // so it is registered here with no logic in front of the flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= enable & ~write;
+    end
+  end
+
+  emr_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
