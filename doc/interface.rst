@@ -176,8 +176,15 @@ transfer that meets a core reset. A read of an unmapped address returns 0. A
 write to a read-only register is ignored with OKAY.
 
 While the core is in reset, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` stay low. While the AXI domain is in reset, every AXI output
-is low.
+``s_axi_arready`` stay low. A ready raised at the edge at which the core
+enters reset still completes its handshake, and that transfer ends with
+SLVERR. While the AXI domain is in reset, every AXI output is low.
+
+With the ready inputs high, a register read with ``s_axi_arvalid`` high in
+cycle 0 has ``s_axi_arready`` high in cycle 1 and ``s_axi_rvalid`` high in
+cycle 3. A register write with ``s_axi_awvalid`` and ``s_axi_wvalid`` high in
+cycle 0 has ``s_axi_awready`` and ``s_axi_wready`` in cycle 1 and
+``s_axi_bvalid`` in cycle 3.
 
 Registers
 ---------
@@ -185,41 +192,46 @@ Registers
 Offsets are bytes. Shadow registers take effect at the next commit (see
 ``APPLY``). Reset values are given in hex.
 
-=======  ==============  ======  ========  =====================================================================
-offset   name            access  reset     fields
-=======  ==============  ======  ========  =====================================================================
-0x000    ID              RO      E3D1_01xx [31:16] 0xE3D1, [15:8] version 0x01, [7:0] BINS
-0x004    STATUS          RO      0         [0] scanning (active mode is not stop), [1] apply pending,
-                                           [2] frame-end work busy, [3] resync (waiting for a strobe),
-                                           [5:4] active mode
-0x008    IRQ_STATUS      W1C     0         [0] frame done, [1] strobe error, [2] overrun, [3] commit done
-0x00C    IRQ_ENABLE      RW      0         [3:0] enable for each IRQ_STATUS bit
-0x010    MODE            shadow  0         [1:0] mode (0 stop, 1 coarse, 2 hover, 3 fine), [6:4] DUTY - 1
-                                           (one slot in 1 to 8, coarse and hover), [9:8] FRAME_LEN - 1
-                                           (hover and fine; coarse always uses 4)
-0x014    SLOT_TIMING     shadow  0         [7:0] BURST, [15:8] SETTLE, [23:16] GUARD, in sample periods
-0x018    TX_CONFIG       shadow  80_00     [5:0] TX_COIL, [15:8] TX_HALF in cycles (0 holds the drive high)
-0x01C    APPLY           WO      0         write 1 to [0]: apply pending; reads 0
-0x020    COIL_LIST0      shadow  0         selection of window 0 of a list frame (``fe_coil_sel`` format)
-0x024    COIL_LIST1      shadow  0         window 1
-0x028    COIL_LIST2      shadow  0         window 2
-0x02C    COIL_LIST3      shadow  0         window 3
-0x030    THRESHOLD       RW      400       [15:0] presence threshold (corrected magnitude)
-0x034    PRESS_ZERO      RW      800       [11:0] frequency code at zero pressure
-0x038    COMMAND         WO      0         write 1 to [0]: reload baselines (clear every baseline-valid bit);
-                                           reads 0
-0x03C    STROBE_ERRORS   RC      0         [15:0] windows aborted by a strobe error, saturating; a write clears
-0x040    FRAME_COUNT     RO      0         [11:0] number of the next frame to end
-0x044    BASE_VALID_LO   RO      0         baseline-valid bits of coils 0 to 31
-0x048    BASE_VALID_HI   RO      0         baseline-valid bits of coils 32 to 63
-0x04C    RESULT_POS      RO      0         [15:0] last position X, [31:16] last position Y
-0x050    RESULT_PEN      RO      0         [7:0] tilt X, [15:8] tilt Y, [26:16] pressure, [27] present
-0x1000   SB_S            RO      --        spectra, 256 words of 64 bits (0x1000 to 0x17FC)
-0x2000   SB_B            RW      --        baselines, 256 words of 64 bits (0x2000 to 0x27FC)
-=======  ==============  ======  ========  =====================================================================
+=======  ==============  ======  =========  =====================================================================
+offset   name            access  reset      fields
+=======  ==============  ======  =========  =====================================================================
+0x000    ID              RO      E3D1_01xx  [31:16] 0xE3D1, [15:8] version 0x01, [7:0] BINS
+0x004    STATUS          RO      0          [0] scanning (active mode is not stop), [1] apply pending,
+                                            [2] frame-end work busy, [3] resync (waiting for a strobe),
+                                            [5:4] active mode
+0x008    IRQ_STATUS      W1C     0          [0] frame done, [1] strobe error, [2] overrun, [3] commit done
+0x00C    IRQ_ENABLE      RW      0          [3:0] enable for each IRQ_STATUS bit
+0x010    MODE            shadow  0          [1:0] mode (0 stop, 1 coarse, 2 hover, 3 fine), [6:4] DUTY - 1
+                                            (one slot in 1 to 8, coarse and hover), [9:8] FRAME_LEN - 1
+                                            (hover and fine; coarse always uses 4)
+0x014    SLOT_TIMING     shadow  0          [7:0] BURST, [15:8] SETTLE, [23:16] GUARD, in sample periods
+0x018    TX_CONFIG       shadow  80_00      [5:0] TX_COIL, [15:8] TX_HALF in cycles (0 holds the drive high)
+0x01C    APPLY           WO      0          write 1 to [0]: apply pending; reads 0
+0x020    COIL_LIST0      shadow  0          selection of window 0 of a list frame (``fe_coil_sel`` format)
+0x024    COIL_LIST1      shadow  0          window 1
+0x028    COIL_LIST2      shadow  0          window 2
+0x02C    COIL_LIST3      shadow  0          window 3
+0x030    THRESHOLD       RW      400        [15:0] presence threshold (corrected magnitude)
+0x034    PRESS_ZERO      RW      800        [11:0] frequency code at zero pressure
+0x038    COMMAND         WO      0          write 1 to [0]: reload baselines (clear every baseline-valid bit);
+                                            reads 0
+0x03C    STROBE_ERRORS   WC      0          [15:0] windows aborted by a strobe error, saturating; a write clears
+0x040    FRAME_COUNT     RO      0          [11:0] number of the next frame to end
+0x044    BASE_VALID_LO   RO      0          baseline-valid bits of coils 0 to 31
+0x048    BASE_VALID_HI   RO      0          baseline-valid bits of coils 32 to 63
+0x04C    RESULT_POS      RO      0          [15:0] position X, [31:16] position Y, of the latest frame
+0x050    RESULT_PEN      RO      0          [7:0] tilt X, [15:8] tilt Y, [26:16] pressure, [27] present, of the
+                                            latest frame
+0x1000   SB_S            RO      --         spectra, 256 words of 64 bits (0x1000 to 0x17FC)
+0x2000   SB_B            RW      --         baselines, 256 words of 64 bits (0x2000 to 0x27FC)
+=======  ==============  ======  =========  =====================================================================
 
 Reading a shadow register returns the shadow value. The active set is seen
-through STATUS[5:4] and the ``fe_`` outputs.
+through STATUS[5:4] and the ``fe_`` outputs. STROBE_ERRORS (WC) is cleared by
+a write with byte strobe 0 or 1 set, whatever the data, and a read leaves it.
+An error counted in the cycle of the clearing write leaves the count at 1.
+RESULT_POS and RESULT_PEN copy the fields of the latest frame records, so
+they read 0 after a pen-absent frame.
 
 SB windows
 ~~~~~~~~~~
@@ -329,16 +341,18 @@ Where requests meet
    * - AXI write to SB_B between the readout of a coil and its frame end
      - the frame-end work uses the written value, and the pass sees the
        valid bit set by the write.
-   * - reload command against the frame-end work
-     - it waits until the frame-end work has ended, then clears every valid
-       bit.
+   * - reload command against a readout pass or the frame-end work
+     - it waits until no readout pass and no frame-end work is running, then
+       clears every valid bit, so the valid bits never change during a
+       pass. An SB_B access that was requested after the command waits for
+       the reload.
    * - shadow write or APPLY against the commit instant
      - a write that lands in the cycle of a commit instant, or later, waits
        for the next commit instant. The commit takes the shadow set as it is
        just before that cycle.
    * - a new channel or frame result against an unsent summary
      - the new result replaces the unsent one in its queue place, with the
-       overrun flag set, and IRQ_STATUS[2] is set.
+       overrun flag set in a channel record, and IRQ_STATUS[2] is set.
    * - ``mcu_rec_ready`` against a new record
      - a record transfers at each rising edge with valid and ready high; the
        next record is loaded in that same edge.

@@ -46,7 +46,8 @@ domain reset directly.
        stop, counters, summaries, record queue, interrupt, baseline-valid
        bits; the first window after it is fresh. SRAM contents are kept.
      - the core's in-reset flag is high from the second ``core_clk`` edge
-       after the pin falls until two edges after it rises. The AXI front end
+       after the pin falls until the third edge after it rises, so at least
+       one ``axi_clk`` edge sees it however short the pulse. The AXI front end
        then accepts no new transfer, and a transfer in flight completes with
        SLVERR.
    * - ``axi_rst_n``
@@ -55,7 +56,9 @@ domain reset directly.
        output is low, the request to the core is withdrawn.
      - the core completes the request that it has already taken and then
        drops its acknowledge. A write that the core had taken takes effect.
-       A request that it had not taken is lost. Scanning goes on.
+       A request that it had not taken is lost. An SB access whose request
+       is withdrawn before the store answers completes without an
+       acknowledge, so a later request never gets its data. Scanning goes on.
 
 The minimum lengths cover the synchronizer (two cycles), one full request and
 acknowledge exchange at the slower clock, and margin. Both resets may be
@@ -73,13 +76,17 @@ registered strobe is high is phase 0 of a sample period.
 The block keeps its own sample timer, a phase counter from 0 to 63 that runs
 free. The timer is aligned (its phase forced to 0 by a registered strobe) only
 while the sequencer is idle: in stop mode, after reset until the first slot,
-and in the resync state after a strobe error. While a scan runs, the lane
+and in the resync state after a strobe error. No readout pass runs in such a
+period. The cycle of the aligning strobe counts as phase 0 and starts a
+period, and the timer reads 1 in the next cycle. While a scan runs, the lane
 schedule follows the timer alone.
 
 Inside a receive window, a strobe error is either a registered strobe at a
 phase other than 0 or phase 0 without a registered strobe. Outside receive
-windows strobes are not checked while a scan runs. A strobe error aborts the
-window at once (see Strobe errors).
+windows strobes are not checked while a scan runs. A strobe error found at
+phase 63 belongs to the next period, so it counts only when that period is
+a window period. A strobe error aborts the window at once (see Strobe
+errors).
 
 Processed samples
 -----------------
@@ -166,6 +173,37 @@ processed sample. In slot e it reads entry e of the closed bank. When the next
 window starts in that period, its first update uses the same read. Otherwise
 the lane runs the reads alone. Both lanes feed the readout in step.
 
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+The update of window position p runs in these steps. Phases count from the
+period in which the sample is processed, and a phase past 63 falls in the next
+period. Every step is registered at the end of the phase given.
+
+=====================================================  ==========================
+step                                                   phase
+=====================================================  ==========================
+west input register takes x(p)                         63 of the period before
+differences d = x(p) - x_old(p) registered             0
+delay line writes x(p) at {p, 0} and {p, 1}            1 and 2
+delay line reads x_old(p+1) at {p+1, 0} and {p+1, 1}   3 and 4 (data at 4 and 5)
+twiddle pair of slot e registered                      e
+port A read of entry e at the macro pins               e
+read data registered at the macro pins                 e+1
+operands d, C and S registered                         e+1
+products, and the state or zero, registered            e+2
+sum registered                                         e+3
+port B write of entry e                                e+4
+=====================================================  ==========================
+
+The delay line is read for the position after the current one, so x_old of the
+next processed sample waits in its registers before that sample's period
+starts, through any idle periods and stops. A window has exactly 128 processed
+samples, or the next window is fresh, so the position after 127 is position 0
+of the next window. Because d settles only at the end of phase 0, the state
+read of slot e waits one cycle beside its products. The last slot writes port B
+at the end of phase 3 of the next period, well before entry 63 is read again.
+
 Latency budget at BINS = 8, from the edge at which the west input register
 captures a window's last sample (t0):
 
@@ -212,14 +250,49 @@ channel of a valid window the readout also records, per coil, for the frame:
 
 * measured: the coil was measured by a valid window of this frame.
 * eligible: measured, and its baseline-valid bit was set at that readout.
-* qualify: 2 x peak magnitude < THRESHOLD, from the coil's latest measurement.
+* qualify: 2 x peak magnitude < THRESHOLD, from the coil's latest measurement
+  (the peak magnitude of its channel record, so corrected when the valid bit
+  was set).
 * per axis (X coils 0 to 39, Y coils 40 to 63), the eligible coil with the
   largest peak magnitude, with its bin. It is replaced only by a strictly
   larger one, in completion order (windows in order, and inside a window
   channels 0, 8, 1, 9, ... 7, 15).
 
 A coil measured twice in one frame keeps the later spectrum in SB_S; the
-running maxima see both.
+running maxima see both. The eligible and qualify bits come from its later
+measurement. The first valid window of a frame clears the frame context in
+phase 0 of its readout period.
+
+Readout pipeline
+~~~~~~~~~~~~~~~~
+
+Lane 1 runs one cycle behind lane 0, so the two lanes take the SB_B read data
+register and the SB_S port in alternate cycles, and lane 0's channel record
+is written one cycle before lane 1's. For entry e (bin b), phases count from
+the readout period, and every step is registered at the end of the phase
+given.
+
+============================================================  ======  ======
+step                                                          lane 0  lane 1
+============================================================  ======  ======
+SB_B read of the bin pair's word at the macro pins (b even)   e+1     e+2
+entry read data registered by the lane                        e+1     e+1
+rounded (R, I) registered                                     e+2     e+3
+SB_B word in its read data register (b even)                  e+2     e+3
+(Cr, Ci) and the raw magnitude registered                     e+3     e+4
+SB_S word of the bin pair written (b odd)                     e+3     e+4
+corrected magnitude registered                                e+4     e+5
+peak of the channel registered (last bin)                     e+5     e+6
+channel record written to the records unit                    e+6     e+7
+============================================================  ======  ======
+
+The odd bin uses the upper half of the word, which waits one cycle in a hold
+register. At BINS = 8 the last records are written in phases 5 and 6 of the
+following period (t0+134 and t0+135), so they reach the east output register
+at t0+135 and t0+136. The frame end is signalled one cycle after the last
+record. A readout pass can follow another in the next period (see Sequencer
+to engine), so the readout keeps a copy of the context at the end of each
+readout period for the entries still in its pipeline.
 
 Coil map
 --------
@@ -290,6 +363,22 @@ in this order. It ends within 1,500 cycles, well before the next readout.
 3. Position (pen-present frames), X axis then Y axis.
 4. The two frame records are queued.
 5. Baseline pass.
+
+The tracker and position read SB_S and SB_B as they are at frame end, and
+subtract the baseline of a coil whose valid bit is set then (a reload after
+the readout may have cleared it). Steps 1 to 4 take at most about 370 cycles
+(five divisions of 50 cycles, four sequential products of 18 cycles and the
+reads). The baseline pass takes one cycle for each coil that it leaves alone
+and BINS cycles for each coil that it tracks or loads, so the whole work is
+at most about 890 cycles at BINS = 8 and 760 at BINS = 6.
+
+A frame whose windows were all aborted has no eligible coil, so only its two
+records are produced (not present, k*, strongest coil and M* 0, no baseline
+pass). Aborted windows can read out a few periods apart, so such a frame can
+end while the work of the frame before it still runs. Its frame end then
+waits in a queue of three entries, and its records follow the records of the
+frames before it. Such a frame may go ahead while the baseline pass of the
+frame before it runs, because it uses neither macro.
 
 Frequency tracker
 ~~~~~~~~~~~~~~~~~
@@ -363,7 +452,8 @@ registers. A write of 1 to ``APPLY`` sets apply-pending. At a commit instant
 with apply-pending set, the whole shadow set becomes active at once and
 apply-pending clears. The commit instants are:
 
-* in stop mode (and after reset), every period start;
+* in stop mode (and after reset), every period start, an aligning strobe
+  included;
 * while scanning, the start of the last period of an active slot that holds a
   frame's last window, so every frame uses one complete list;
 * in the resync state, the aligning strobe, when the aborted window was the
@@ -383,12 +473,14 @@ set. The readout pass still runs in the next period of the timer, and the
 window's 16 channel records are sent with the error flag set and zero bin and
 magnitudes. It writes no spectrum, sets no measured bits and takes no part in
 presence or position. If it was the last window of its frame, the frame ends
-as usual.
+as usual. The slot ends with the window, so the ``fe_`` outputs are low from
+the next period.
 
 After that readout period the sequencer is in the resync state: it drives
 nothing and lets the next registered strobe align the timer. The period that
 the aligning strobe starts is idle (it is a commit instant when the aborted
-window ended a frame), and the next slot begins one period later. The next
+window ended a frame), and the next slot begins one period later. It is the
+next slot of the duty count, unless a commit restarted the count. The next
 window is fresh. Only the disturbed window is lost, however many windows run
 back to back.
 
@@ -399,10 +491,14 @@ Channel records leave in completion order, then the frame's two records. Each
 summary is kept in its own register (16 channel summaries, frame records A and
 B) until sent. A queue of summary indices keeps the completion order. A new
 result for a summary that is still unsent overwrites it in place (keeping its
-place in the queue), sets the overrun flag in the new record and the sticky
-overrun bit. The east output register loads the next record whenever it is
-empty or ``mcu_rec_ready`` is high, and ``mcu_rec_ready`` drives that load
-enable directly, so no record is lost or repeated.
+place in the queue) and sets the sticky overrun bit. A channel record also
+gets its overrun flag set. Frame records have no such field. The east output
+register loads the next record whenever it is empty or ``mcu_rec_ready`` is
+high, and ``mcu_rec_ready`` drives that load enable directly, so no record is
+lost or repeated. A summary written in one cycle can be in the east output
+register at the end of the next. A summary that leaves for the east output
+register in the cycle of a new result for it is sent as it was, and the new
+result is queued afresh.
 
 Test and power
 --------------
@@ -552,10 +648,21 @@ The sequencer gives the timer ``phase`` every cycle and, for each period, the
 control of the next period, stable from phase 63 of the period before:
 ``next_update`` (a window sample is processed), ``next_pos`` (p),
 ``next_fresh``, ``next_bank``, ``next_readout`` (a readout pass runs) and
-``next_readout_bank``. The ingress, each lane and each macro wrapper register
+``next_readout_bank``. The ingress, the twiddle table and each lane register
 their own copy at the end of phase 63. A strobe error found at phase 63 counts
 as found in the next period, so the control of a period never changes after
-phase 62.
+phase 62. ``next_fresh`` is high in every period of a fresh window, since the
+ingress takes x_old as zero in each of them and the lanes take the state as
+zero at position 0. A period with both a readout pass and an update holds the
+first update of a window, whose read is the readout read of
+``next_readout_bank``.
+
+The context of a readout pass (``readout_coil_sel``, ``readout_frame``,
+``readout_wpos``, ``readout_last``, ``readout_error``, ``readout_mode``)
+changes at the end of phase 62 of the window's last processed period and is
+held through phase 63 of the readout period. A window aborted in its first
+period ends inside the readout period of the window before it, so its
+context changes one cycle later, at the end of that phase 63.
 
 In an update period the sample is in the west input register during phase 0,
 slot e issues its port A read in phase e, and the read data is registered at

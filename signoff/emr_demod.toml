@@ -52,3 +52,56 @@ reason = "in scan modes the reset pins bypass the synchronizers and reach the fl
 # POWER
 [power]
 workload = "test=workload"
+
+# PORTS BEYOND THE LOCKED INTERFACE BUDGETS
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.389]
+output_ns = [0.0, 1.389]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "mcu_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,130 @@
+# BACK END
+# Each stage starts from the database that the stage before saved.
+OPENROAD ?= openroad -no_init -exit
+PYTHON_EXE ?= /opt/eda/bin/python3
+BACKEND_TCL := flow/setup.tcl flow/corners.tcl
+VIEWS := $(FLOW_OUT)/views
+SELFTEST := $(FLOW_OUT)/selftest
+
+.PHONY: scan cts route finish views backend-checks backend-selftests \
+  clock-report hold-buffers gated-flops check-topmetal utilization \
+  selftest-clock-report selftest-hold-buffers selftest-gated-flops \
+  selftest-check-topmetal selftest-utilization
+
+scan: $(FLOW_OUT)/scan.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/route.odb
+finish: $(FLOW_OUT)/final.gds
+views: $(VIEWS)/emr_demod.lef $(VIEWS)/emr_demod_slow.lib $(VIEWS)/emr_demod_fast.lib
+
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place.odb flow/scan.tcl $(BACKEND_TCL) $(SDC_FILE)
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+	@cat $(FLOW_OUT)/reports/scan.txt
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
+	  $(FLOW_OUT)/reports/cts_timing.txt
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) $(SDC_FILE)
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_summary.txt
+
+# The final database, DEF, netlist, parasitics, GDS and layout picture.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/stream_gds.py flow/layout_picture.py \
+  $(BACKEND_TCL) $(SDC_FILE)
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	@cat $(FLOW_OUT)/reports/final_timing.txt
+
+# Each timing model is written in a session of its own corner.
+$(VIEWS)/emr_demod.lef: $(FLOW_OUT)/final.gds flow/views.tcl
+	$(call run_stage,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/emr_demod_%.lib: $(FLOW_OUT)/final.gds flow/views.tcl $(SDC_FILE)
+	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# CHECKS
+backend-checks: clock-report hold-buffers gated-flops check-topmetal utilization
+
+clock-report: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
+	  || { cat $(FLOW_OUT)/reports/clock_report.txt; tail -5 $(FLOW_OUT)/logs/clock_report.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/clock_report.txt
+
+hold-buffers: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW_OUT)/logs/hold_buffers.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/hold_buffers.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/hold_buffers.txt
+
+gated-flops: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.v $(OPENROAD) scripts/gated_flops.tcl > $(FLOW_OUT)/logs/gated_flops.log 2>&1 \
+	  || { tail -8 $(FLOW_OUT)/logs/gated_flops.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/gated_flops.txt
+
+check-topmetal: $(FLOW_OUT)/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/check_topmetal.txt
+
+utilization: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/utilization.tcl > $(FLOW_OUT)/logs/utilization.log 2>&1 \
+	  || { tail -12 $(FLOW_OUT)/logs/utilization.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/utilization.txt
+
+# SELF-TESTS
+# Each check must reject a copy of the layout with one fault planted in it.
+# The copies and the checks' reports stay under $(SELFTEST).
+backend-selftests: selftest-clock-report selftest-hold-buffers selftest-gated-flops \
+  selftest-check-topmetal selftest-utilization
+
+# expect_failure name, command: the check must exit non-zero.
+define expect_failure
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	  tail -12 $(SELFTEST)/$(1).log; echo "selftest: $(1) passed the planted fault"; exit 1; fi
+endef
+
+selftest-clock-report: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	CHECK_INPUT=$(FLOW_OUT)/final.odb SELFTEST_OUTPUT=$(SELFTEST)/late_sram_clock.odb \
+	  $(OPENROAD) scripts/selftest/late_sram_clock.tcl > $(SELFTEST)/late_sram_clock.log 2>&1
+	$(call expect_failure,clock_report,CHECK_INPUT=$(SELFTEST)/late_sram_clock.odb FLOW_OUT=$(SELFTEST) \
+	  $(OPENROAD) scripts/clock_report.tcl)
+	@grep "MISS" $(SELFTEST)/reports/clock_report.txt
+	@echo "selftest: clock_report rejects an SRAM clock that trails its read data registers"
+
+selftest-hold-buffers: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	CHECK_INPUT=$(FLOW_OUT)/final.odb SELFTEST_OUTPUT=$(SELFTEST)/extra_hold_cells.odb \
+	  $(OPENROAD) scripts/selftest/extra_hold_cells.tcl > $(SELFTEST)/extra_hold_cells.log 2>&1
+	$(call expect_failure,hold_buffers,CHECK_INPUT=$(SELFTEST)/extra_hold_cells.odb FLOW_OUT=$(SELFTEST) \
+	  $(OPENROAD) scripts/hold_buffers.tcl)
+	@grep "FAIL" $(SELFTEST)/reports/hold_buffers.txt
+	@echo "selftest: hold_buffers rejects two delay cells on every SRAM input"
+
+# Every flop's clock pin is moved onto the clock port, past its gate.
+selftest-gated-flops: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	sed -E 's/\.CLK\([^)]*\)/.CLK(core_clk)/g' $(FLOW_OUT)/final.v > $(SELFTEST)/ungated.v
+	$(call expect_failure,gated_flops,CHECK_INPUT=$(SELFTEST)/ungated.v FLOW_OUT=$(SELFTEST) \
+	  $(OPENROAD) scripts/gated_flops.tcl)
+	@grep "FAIL" $(SELFTEST)/reports/gated_flops.txt
+	@echo "selftest: gated_flops rejects a netlist whose flops bypass their clock gates"
+
+selftest-check-topmetal: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	$(PYTHON_EXE) scripts/selftest/topmetal_lines.py $(FLOW_OUT)/final.gds $(SELFTEST)/topmetal_lines.gds
+	$(call expect_failure,check_topmetal,$(PYTHON_EXE) scripts/check_topmetal.py $(SELFTEST)/topmetal_lines.gds \
+	  $(SELFTEST)/reports/check_topmetal.txt)
+	@grep -q "TM2.bR markers [1-9]" $(SELFTEST)/reports/check_topmetal.txt \
+	  || { echo "selftest: check_topmetal did not measure TM2.bR"; exit 1; }
+	@grep "TM2.bR\|FAIL" $(SELFTEST)/reports/check_topmetal.txt
+	@echo "selftest: check_topmetal rejects TopMetal2 lines that break TM2.bR"
+
+# The die becomes a square in a copy of the DEF.
+selftest-utilization: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) [0-9]+ \)/DIEAREA ( 0 0 ) ( \1 \1 )/' $(FLOW_OUT)/final.def \
+	  > $(SELFTEST)/square.def
+	@! cmp -s $(FLOW_OUT)/final.def $(SELFTEST)/square.def || { echo "selftest: the DEF was not changed"; exit 1; }
+	$(call expect_failure,utilization,CHECK_INPUT=$(SELFTEST)/square.def FLOW_OUT=$(SELFTEST) \
+	  $(OPENROAD) scripts/utilization.tcl)
+	@grep "MISS" $(SELFTEST)/reports/utilization.txt
+	@echo "selftest: utilization rejects a square outline"

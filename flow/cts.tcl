@@ -1,0 +1,325 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+
+load_corners $flow_out/scan.odb
+set_parasitics_model
+read_constraints flow
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A new buffer takes over every load of a net. insert_buffer leaves the
+# parasitics estimate inconsistent on this build (EST-0104), so the buffer is
+# made in the database.
+proc buffer_net {net master name x y} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# SRAM CLOCK PINS
+# The SRAM clock pins are taken out of the tree builder's sinks, which it
+# would balance against the flops. They are tapped from the built tree ahead
+# of their read data registers further down.
+set sram_taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set source [driver_of $net]
+    if {$source eq "NULL"} {
+      set source [lindex [$net getBTerms] 0]
+    }
+    dict lappend sram_taps [list $inst $source] $iterm
+    $iterm disconnect
+  }
+}
+if {![dict size $sram_taps]} {
+  fail "no SRAM clock pin found"
+}
+
+# ROOT CLOCK GATES
+# Each unit's root gate sits at the clock entry in the south-east corner, so
+# that the free-running trunk stays short and each gated branch starts there.
+proc clock_entry {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    fail "port $port has no pin shape"
+  }
+  return [list $x $y]
+}
+
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    lappend root_gates $inst
+  }
+}
+set core [$block getCoreArea]
+lassign [clock_entry core_clk] entry_x entry_y
+set row_height [expr {round(3.78 * $dbu)}]
+set column_x [expr {min(max($entry_x, [$core xMin]), [$core xMax] - round(20 * $dbu))}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+  set x [expr {$column_x - ($index % 2) * round(12 * $dbu)}]
+  set y [expr {[$core yMin] + round(8 * $dbu) + ($index / 2) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts "root clock gates: [llength $root_gates] placed at the core_clk entry"
+detailed_placement
+
+# TREES
+# IHP's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold
+# at most 8 sinks and buffers stand at most 100 um apart.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# The read data of each SRAM arrives 5.2 to 5.4 ns after its clock at the
+# slow corner, so its clock must lead its read data registers by about
+# 0.5 ns. Each SRAM gets a buffer beside its clock pins, fed from the net of
+# its own gated branch whose arrival gives the lead nearest to that.
+set target_lead 0.5
+
+# Nets of the branch below a tree net, through the tree's buffers only.
+proc branch_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {![string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sram_tap_*} [$cell getName]]} continue
+      foreach out [$cell getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found [$out getNet]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set handle [open $reports/cts_sram_taps.txt w]
+puts $handle [format "%-28s %-10s %8s %8s %8s  %s" macro branch registers reg_ns sram_ns tap]
+set tap_index 0
+dict for {key pins} $sram_taps {
+  lassign $key inst source
+  set net [$source getNet]
+
+  # A gate that clocked nothing but the SRAM is left without a net by the
+  # tree builder, and gets one back here.
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_clk]
+    $net setSigType CLOCK
+    $source connect $net
+  }
+  set net_name [$net getName]
+  set registers [read_registers $inst]
+  lassign [pin_xy [lindex $pins 0]] pin_x pin_y
+
+  # The tap buffer drives the SRAM's clock pins from a new net.
+  set tap_name sram_tap_$tap_index
+  set tap [odb::dbInst_create $block $tap_master $tap_name]
+  $tap setLocation $pin_x $pin_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block ${tap_name}_clk]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  foreach pin $pins {
+    $pin connect $tap_net
+  }
+  incr tap_index
+
+  # Without a read data register, the branch's own net serves.
+  if {![llength $registers]} {
+    [$tap findITerm A] connect $net
+    puts $handle [format "%-28s %-10s %8d %8s %8s  %s, no read data register" [$inst getName] $net_name 0 - - $net_name]
+    continue
+  }
+
+  # The candidates are the nets of the branch on the clock path down to the
+  # read data registers, ranked by the lead that each would give from its own
+  # arrival and its distance to the pins. The three best are tried.
+  set branch [branch_nets $net]
+  set candidates {}
+  foreach register [lrange $registers 0 3] {
+    set path_net [[$register findITerm CLK] getNet]
+    while {$path_net ne "NULL"} {
+      if {$path_net in $branch && $path_net ni $candidates} {
+        lappend candidates $path_net
+      }
+      set driver [driver_of $path_net]
+      if {$driver eq "NULL" || $path_net eq $net} break
+      set input [[$driver getInst] findITerm [expr {[[$driver getInst] findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      set path_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  if {![llength $candidates]} {
+    set candidates [list $net]
+  }
+  set register_arrival [mean [lmap register $registers {arrival "[$register getName]/CLK" slow}]]
+  set ranked {}
+  foreach candidate $candidates {
+    set driver [driver_of $candidate]
+    lassign [pin_xy $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set estimate [expr {[arrival [pin_name $driver] slow] + 0.15 + 0.0004 * $distance / $dbu}]
+    lappend ranked [list [expr {abs($register_arrival - $estimate - $target_lead)}] $candidate]
+  }
+  set best {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+    set candidate [lindex $entry 1]
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $candidate
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
+    if {![llength $best] || abs($lead - $target_lead) < abs([lindex $best 0] - $target_lead)} {
+      set best [list $lead $candidate]
+    }
+  }
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect [lindex $best 1]
+  estimate_parasitics -placement
+
+  # A lead well over the target is trimmed with buffers in front of the pins.
+  set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
+  set step 0
+  while {$lead > $target_lead + 0.15 && $step < 6} {
+    set tap_net [buffer_net $tap_net sg13g2_buf_2 ${tap_name}_trim_$step $pin_x $pin_y]
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
+    incr step
+  }
+  puts $handle [format "%-28s %-10s %8d %8.3f %8.3f  %s, lead %.3f ns" [$inst getName] $net_name \
+    [llength $registers] $register_arrival [expr {$register_arrival - $lead}] [[lindex $best 1] getName] $lead]
+}
+close $handle
+puts [read [open $reports/cts_sram_taps.txt]]
+
+# BALANCE BETWEEN THE TREES
+# The paths between core_clk and axi_clk are timed as synchronous, so the
+# registers at both ends of them must see the same clock arrival. The earlier
+# tree gets buffers at its root until the means differ by less than one.
+proc root_net {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+lassign [tree_means slow] core_mean axi_mean core_count axi_count
+set handle [open $reports/cts_balance.txt w]
+puts $handle [format "before: core_clk %.3f ns (%d registers), axi_clk %.3f ns (%d registers)" \
+  $core_mean $core_count $axi_mean $axi_count]
+set step 0
+set stage_delay 0.1
+while {abs($core_mean - $axi_mean) > $stage_delay / 2 && $step < 24} {
+  set port [expr {$core_mean > $axi_mean ? "axi_clk" : "core_clk"}]
+  lassign [clock_entry $port] x y
+  buffer_net [root_net $port] sg13g2_buf_4 ${port}_balance_$step $x [expr {[$core yMin] + round(2 * $dbu)}]
+  estimate_parasitics -placement
+  set before [expr {$core_mean - $axi_mean}]
+  lassign [tree_means slow] core_mean axi_mean
+  set stage_delay [expr {max(0.04, abs($before - ($core_mean - $axi_mean)))}]
+  incr step
+}
+puts $handle [format "after:  core_clk %.3f ns, axi_clk %.3f ns, %d buffers at the root" $core_mean $axi_mean $step]
+close $handle
+puts [read [open $reports/cts_balance.txt]]
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints flow
+estimate_parasitics -placement
+timing_summary cts_tree
+
+# REPAIR
+# Setup first, then hold at the fast corner. Hold repair is expected to put
+# about one delay cell on each driven SRAM input.
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+set cells_hold [llength [$block getInsts]]
+puts "repair: [expr {$cells_setup - $cells_before}] cells for setup, [expr {$cells_hold - $cells_setup}] for hold"
+
+# DETAILED PLACEMENT
+detailed_placement
+utl::redirectStringBegin
+set failed [catch {check_placement -verbose -report_file_name $reports/cts_check_placement.rpt} message]
+puts -nonewline [utl::redirectStringEnd]
+if {$failed} {
+  fail "check_placement after the tree: $message"
+}
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+timing_summary cts
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+report_cts -out_file $reports/cts_tree.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_endpoints.txt
+report_design_area > $reports/cts_area.txt
+report_cell_usage -file $reports/cts_cells.txt
+global_connect
+set handle [open $reports/cts_repair.txt w]
+puts $handle "setup repair cells [expr {$cells_setup - $cells_before}]"
+puts $handle "hold repair cells [expr {$cells_hold - $cells_setup}]"
+close $handle
+
+save_stage cts

@@ -1,0 +1,60 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corners $flow_out/route.odb
+set block [ord::get_db_block]
+
+# FINAL DATABASE
+# Every cell added since the grid was built gets its supplies. The database
+# and the DEF are written before extraction, which drops the router's patches.
+global_connect
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open_pins]} {
+  fail "[llength $open_pins] supply pins are unconnected, first [lindex $open_pins 0]"
+}
+save_stage final
+write_def $flow_out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_out/final.v
+
+# PARASITICS
+# The kit's extraction rules hold one RC corner, the one sign-off uses, so
+# both corners read the same parasitics.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $flow_out/final.spef
+
+# TIMING IN FUNCTIONAL MODE
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_out/final.spef
+}
+timing_summary final
+report_checks -path_delay max -group_path_count 20 -format end > $reports/final_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/final_hold_endpoints.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/final_paths.txt
+report_clock_skew > $reports/final_skew.txt
+report_design_area > $reports/final_area.txt
+report_cell_usage -file $reports/final_cells.txt
+
+# GDS
+# The stream holds the final database's cells, wires and vias, with the
+# cells' and the SRAMs' own layouts merged in.
+set python $::env(PYTHON_EXE)
+set flow_dir [file dirname [info script]]
+if {[catch {exec $python $flow_dir/stream_gds.py $flow_out/final.def $flow_out/final.gds} message]} {
+  fail "streaming the GDS: $message"
+}
+puts $message
+if {[catch {exec $python $flow_dir/layout_picture.py $flow_out/final.gds $flow_out/final.png} message]} {
+  fail "drawing the layout picture: $message"
+}
+puts $message

@@ -1,0 +1,157 @@
+# Thread count is pinned so that runs repeat.
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_out $::env(FLOW_OUT)
+set reports $flow_out/reports
+file mkdir $reports
+
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set corner slow_1p08V_125C
+
+# ROUTING LAYERS
+# Signals stay on Metal2 to Metal5 (Metal1 carries cell pins and rails), and
+# the supplies reach TopMetal1. TopMetal2 belongs to the chip top.
+set signal_layers Metal2-Metal5
+
+proc fail {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+# VIEWS
+proc read_physical_views {} {
+  global platform sram_dir macro_masters
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $macro_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+proc read_timing_views {} {
+  global platform sram_dir macro_masters corner
+  read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+  foreach master $macro_masters {
+    read_liberty $sram_dir/lib/${master}_$corner.lib
+  }
+}
+
+# Repair keeps to the cells that synthesis may use: the latch clock gates are
+# only instantiated, and the double-drive reset flop has no scan twin.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc load_stage {stage} {
+  global flow_out dont_use_cells
+  read_db $flow_out/$stage.odb
+  read_timing_views
+  set_dont_use $dont_use_cells
+}
+
+# CONSTRAINTS AND CHECKS
+# The SDC is read with its warnings captured: any object that it names and the
+# design lacks stops the flow.
+proc read_constraints {mode} {
+  global flow_out
+  set ::env(SIGNOFF_MODE) $mode
+  utl::redirectStringBegin
+  set failed [catch {read_sdc [file normalize $::env(SDC_FILE)]} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    fail "reading the SDC in mode $mode: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
+  if {$unmatched} {
+    fail "the SDC names $unmatched objects that the design lacks (mode $mode)"
+  }
+}
+
+proc check_constrained {stage} {
+  global reports
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+    -no_output_delay -multiple_clock -loops -generated_clocks
+  set log [utl::redirectStringEnd]
+  set handle [open $reports/${stage}_check_setup.txt w]
+  puts -nonewline $handle $log
+  close $handle
+  puts -nonewline $log
+  if {[regexp {Warning} $log]} {
+    fail "check_setup is not clean at $stage (see reports/${stage}_check_setup.txt)"
+  }
+}
+
+# STAGES
+proc set_parasitics_model {} {
+  global platform signal_layers
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Every macro must lie inside the core, on the manufacturing grid, fixed in
+# place and clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin]] {
+      if {$value % $grid} {
+        fail "macro $name is off the manufacturing grid"
+      }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $box
+  }
+}
+
+# Cells added since the grid was built join the supplies by the stored global
+# connections; every supply pin must then be on a net.
+proc check_supplies {} {
+  global_connect
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open_pins]} {
+    fail "[llength $open_pins] supply pins are unconnected, first [lindex $open_pins 0]"
+  }
+}
+
+proc check_grid {} {
+  global reports
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $reports/grid_$net.rpt} message]} {
+      fail "check_power_grid on $net: $message"
+    }
+  }
+}
+
+proc save_stage {stage} {
+  global flow_out
+  write_db $flow_out/$stage.odb
+}
