@@ -197,11 +197,12 @@ class Window:
 
 
 class Period:
-    def __init__(self, start, role, fe, mask):
+    def __init__(self, start, role, fe, mask, half=0):
         self.start = start
         self.role = role
         self.fe = fe
         self.mask = mask
+        self.half = half
 
 
 FE_ALL = (1 << 42) - 1
@@ -354,7 +355,8 @@ class Sequencer:
                     role = ("abort", window.index)
 
             if length > 32 and start + 40 < stop:
-                self.periods.append(Period(start, role, fe, mask))
+                half = active.tx_half if role[0] == "burst" else 0
+                self.periods.append(Period(start, role, fe, mask, half))
             if commit:
                 active = Settings(shadow)
                 pending = False
@@ -745,6 +747,12 @@ class Run:
                 raise ValueError("%s: frame of window %d ends too close to the end of the run" % (self.name, w.index))
         windows = [w for w in windows if w.end < self.end - 400]
         frame_ends = [w for w in frame_ends if w.end < self.end - 1800]
+        core_asserts = [a for a, _, kind, _ in self.resets if kind & 1]
+
+        def overtaken(w, delay):
+            return any(w.end <= a <= w.end + delay for a in core_asserts)
+        windows = [w for w in windows if not overtaken(w, 100)]
+        frame_ends = [w for w in frame_ends if not overtaken(w, 200)]
         for w in windows:
             events.append((w.end + 100, 2, "readout", w))
         for w in frame_ends:
@@ -819,7 +827,7 @@ class Run:
                     mask |= FE_IRQ
                 if any(a - 2 <= t <= r + 8 for a, r, kind, _ in self.resets):
                     mask = 0
-                fe_checks.append((t, value, mask))
+                fe_checks.append((t, period.half, value, mask))
         self.fe_checks = fe_checks
         return self
 

@@ -208,7 +208,7 @@ class Case:
             write_lines(os.path.join(sub, "records.hex"), ["%016x%016x" % r for r in run.records])
             write_lines(os.path.join(sub, "expect.hex"),
                         ["%08x%08x%08x%08x" % tuple(v & 0xFFFFFFFF for v in op.expect) for op in run.ops])
-            write_lines(os.path.join(sub, "fe.hex"), ["%08x%012x%012x" % check for check in run.fe_checks])
+            write_lines(os.path.join(sub, "fe.hex"), ["%08x%02x%011x%011x" % check for check in run.fe_checks])
             write_lines(os.path.join(sub, "windows.hex"),
                         ["%08x%08x%08x%08x" % (w.strobes[0], last_strobe, index, w.index)
                          for last_strobe, index, w in run.window_info])
@@ -233,10 +233,10 @@ class Case:
             return
         slot = max(b - a for a, b in zip(seq.commits, seq.commits[1:]))
         checks = []
-        for cycle, value, mask in run.fe_checks:
+        for cycle, half, value, mask in run.fe_checks:
             if any(op.cycle <= cycle <= op.cycle + 2 * slot for op in free):
                 mask &= ~(0x3F << 34 | 1 << 41)
-            checks.append((cycle, value, mask))
+            checks.append((cycle, half, value, mask))
         run.fe_checks = checks
 
     def check_spacing(self):
@@ -706,8 +706,9 @@ def sbaccess():
 
 def resets():
     chosen = select_for(16, 10)
+    scan = [("IRQ_ENABLE", 0xF), ("MODE", mode_word(3)), ("SLOT_TIMING", 0), ("COIL_LIST0", chosen)]
     case = Case("resets", 130000, flags=FLAG_GARBAGE | FLAG_SWEEP)
-    setup(case, [("IRQ_ENABLE", 0xF), ("MODE", mode_word(3)), ("SLOT_TIMING", 0), ("COIL_LIST0", chosen)])
+    setup(case, scan)
     windows = windows_of(case)
 
     # AXI reset alone while a read is in flight, and an access in its first cycle
@@ -717,31 +718,43 @@ def resets():
     case.read(at + 14, "COIL_LIST0")
     case.read(at + 70, "PRESS_ZERO")
 
-    # core reset alone while a read is in flight, and an access in its first cycle
-    at = windows[2].start + PERIOD * 40
+    # core reset alone in the middle of a readout pass, with the records held back so that none leaves, and a
+    # read issued during the reset, which waits until the core runs
+    at = windows[1].end + 90
+    case.ready = [(windows[1].end - 600, READY_LOW), (at + 40, READY_HIGH)]
+    case.resets.append((at, at + 8, 1, 0))
+    case.read(at + 2, "THRESHOLD")
+    case.read(at + 70, "STATUS")
+    case.cursor = at + 200
+    setup(case, scan)
+
+    # core reset alone in mid-window while a read is in flight, and an access in its first cycle
+    windows = windows_of(case)
+    second = [w for w in windows if w.segment == 2]
+    at = second[0].start + PERIOD * 40
     case.op(at, OP_READ | OP_FREE, REG["MODE"], allow=OKAY_0 | SLVERR)
     case.resets.append((at + 8, at + 16, 1, 0))
     case.read(at + 16, "THRESHOLD")
     case.read(at + 70, "STATUS")
     case.cursor = at + 200
-    setup(case, [("IRQ_ENABLE", 0xF), ("MODE", mode_word(3)), ("SLOT_TIMING", 0), ("COIL_LIST0", chosen)])
-    windows = windows_of(case)
+    setup(case, scan)
 
     # both resets together at their minimum length, with a write in flight
-    second = [w for w in windows if w.segment == 2]
-    at = second[1].start + PERIOD * 64 + 7 * 2
+    windows = windows_of(case)
+    third = [w for w in windows if w.segment == 3]
+    at = third[1].start + PERIOD * 64 + 7 * 2
     case.op(at, OP_WRITE | OP_FREE, REG["IRQ_ENABLE"], 0x3, allow=OKAY_0 | SLVERR | NO_RESPONSE)
     case.resets.append((at + 4, at + 12, 3, 0))
-    case.cursor = at + 100
+    case.cursor = at + 12
     names = ["ID", "STATUS", "IRQ_STATUS", "IRQ_ENABLE", "MODE", "SLOT_TIMING", "TX_CONFIG", "COIL_LIST0",
              "COIL_LIST1", "COIL_LIST2", "COIL_LIST3", "THRESHOLD", "PRESS_ZERO", "STROBE_ERRORS", "FRAME_COUNT",
              "BASE_VALID_LO", "BASE_VALID_HI", "RESULT_POS", "RESULT_PEN"]
     case.queue([("r", n) for n in names])
     setup(case, [("MODE", mode_word(3)), ("SLOT_TIMING", 0), ("COIL_LIST0", chosen)])
     windows = windows_of(case)
-    third = [w for w in windows if w.segment == 3]
-    case.queue([("w", "MODE", mode_word(0))], start=third[0].start + PERIOD * 10)
-    case.apply(case.period_of(third[0].start) + 20)
+    last_segment = [w for w in windows if w.segment == 4]
+    case.queue([("w", "MODE", mode_word(0))], start=last_segment[0].start + PERIOD * 10)
+    case.apply(case.period_of(last_segment[0].start) + 20)
     windows = windows_of(case)
     last = [w for w in windows if w.end is not None][-1]
     case.end = last.end + 2800

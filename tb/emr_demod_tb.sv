@@ -172,8 +172,13 @@ module emr_demod_tb;
   int  w_delay;
   bit  master_enable = 1'b1;
 
+  // BURST STATE
+  bit burst_on = 1'b0;
+  bit burst_checked = 1'b0;
+  int unsigned burst_start = 0;
+  int burst_half = 0;
+
   // FIGURES
-  int latency_worst = -1;
   int rx_run = 0;
   int rx_strobes_at = 0;
   bit rx_seen_low = 1'b0;
@@ -381,13 +386,34 @@ module emr_demod_tb;
       fail("mcu_rec_valid is unknown");
 
     // front-end outputs at mid-period
+    // excitation drive, cycle by cycle from the start of each burst
+    if (bins_loaded && cyc > 40) begin
+      if (fe_tx_en === 1'b1 && !burst_on) begin
+        burst_on = 1'b1;
+        burst_start = cyc;
+        burst_checked = fe_index < n_fe && fe_lines[fe_index][32] && fe_lines[fe_index][76];
+        burst_half = fe_index < n_fe ? 32'(fe_lines[fe_index][95:88]) : 0;
+      end else if (fe_tx_en !== 1'b1) begin
+        burst_on = 1'b0;
+      end
+      if (burst_on && burst_checked) begin
+        logic level;
+        level = burst_half == 0 || ((cyc - burst_start) / burst_half) % 2 == 0;
+        if (fe_tx_drive !== level)
+          fail($sformatf("fe_tx_drive is %0b in cycle %0d of a burst with TX_HALF %0d", fe_tx_drive,
+                         cyc - burst_start, burst_half));
+      end
+      if (fe_tx_en === 1'b0 && fe_tx_drive !== 1'b0 && core_rst_n)
+        fail("fe_tx_drive is high outside a burst");
+    end
+
     if (bins_loaded && fe_index < n_fe && fe_lines[fe_index][127:96] == cyc) begin
-      logic [47:0] seen, want, mask;
-      seen = {6'b0, mcu_irq, fe_rx_window, fe_tx_coil, fe_tx_drive, fe_tx_en, fe_coil_sel};
-      want = fe_lines[fe_index][95:48];
-      mask = fe_lines[fe_index][47:0];
+      logic [43:0] seen, want, mask;
+      seen = {2'b0, mcu_irq, fe_rx_window, fe_tx_coil, fe_tx_drive, fe_tx_en, fe_coil_sel};
+      want = fe_lines[fe_index][87:44];
+      mask = fe_lines[fe_index][43:0];
       if ((seen & mask) !== (want & mask))
-        fail($sformatf("front-end outputs at check %0d: got irq %0b rx %0b tx_coil %0d drive %0b tx_en %0b sel %08h, expected irq %0b rx %0b tx_coil %0d drive %0b tx_en %0b sel %08h (mask %012h)",
+        fail($sformatf("front-end outputs at check %0d: got irq %0b rx %0b tx_coil %0d drive %0b tx_en %0b sel %08h, expected irq %0b rx %0b tx_coil %0d drive %0b tx_en %0b sel %08h (mask %011h)",
                        fe_index, seen[41], seen[40], seen[39:34], seen[33], seen[32], seen[31:0],
                        want[41], want[40], want[39:34], want[33], want[32], want[31:0], mask));
       if ((flags & FLAG_COUNT) != 0) begin
