@@ -62,9 +62,12 @@ close $handle
 
 # Delay-oriented mapping at the core period. The script has no buffering step,
 # so ABC inserts no buffers and repair_design does the buffering on placed cells.
+# The period reaches map, upsize and dnsize only through {D}: without it, area
+# recovery relaxes every cone to the longest path and adders come out as
+# ripple chains.
 set period_ps [expr {round($::env(CORE_PERIOD_NS) * 1000)}]
 abc -D $period_ps -constr $constraints -liberty $cell_lib {*}$dont_use \
-  -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
+  -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
 
 splitnets
 opt_clean -purge

@@ -58,14 +58,19 @@ module emr_dft_lane #(
   logic signed [11:0] operand_cos;
   logic signed [11:0] operand_sin;
 
-  // Product stage
-  logic               product_valid;
-  logic [5:0]         product_entry;
-  logic               product_bank;
-  logic signed [24:0] product_re;
-  logic signed [24:0] product_im;
-  logic signed [31:0] state_re;
-  logic signed [31:0] state_im;
+  // Product stage, state plus products in carry-save form with the low bits resolved
+  localparam int LOW_BITS = 8;
+  localparam int HIGH_BITS = 32 - LOW_BITS;
+
+  logic                 product_valid;
+  logic [5:0]           product_entry;
+  logic                 product_bank;
+  logic [LOW_BITS:0]    partial_low_re;     // with the carry into the high part
+  logic [LOW_BITS:0]    partial_low_im;
+  logic [HIGH_BITS-1:0] partial_sum_re;
+  logic [HIGH_BITS-1:0] partial_sum_im;
+  logic [HIGH_BITS-1:0] partial_carry_re;
+  logic [HIGH_BITS-1:0] partial_carry_im;
 
   // Sum stage, drives port B in phase e+4
   logic               sum_valid;
@@ -293,36 +298,232 @@ module emr_dft_lane #(
     end
   end
 
-  // MULTIPLY
-  // The operands load with the read data, so the state waits a cycle beside the
-  // products. A fresh window's first update takes the state as zero here.
+  // MULTIPLY AND ACCUMULATE
+  // The operands load with the read data, so the state joins the products
+  // here. The state and the six radix-4 Booth terms of each product are
+  // reduced to two rows by carry-save adders, so no carry ripples through the
+  // multiply. The low bits of the two rows are added here and the high bits in
+  // the add stage.
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } redundant_t;
+
+  // Each term keeps 14 bits with its sign bit inverted, and this constant
+  // stands for the sign extension of all six terms (minus 2^(13+2i) each).
+  localparam logic [31:0] SIGN_OFFSET = 32'hFF55_6000;
+
+  function automatic logic [31:0] booth_term(input logic [12:0] multiplicand,
+                                             input logic [2:0]  digit);
+    logic        one;
+    logic        two;
+    logic [13:0] magnitude;
+    logic [13:0] row;
+    one       = digit[1] ^ digit[0];
+    two       = (digit == 3'b011) | (digit == 3'b100);
+    magnitude = one ? {multiplicand[12], multiplicand} : (two ? {multiplicand, 1'b0} : 14'd0);
+    row       = magnitude ^ {14{digit[2]}};
+    return {18'd0, ~row[13], row[12:0]};
+  endfunction
+
+  function automatic logic [31:0] carry_save_sum(input logic [31:0] a,
+                                                 input logic [31:0] b,
+                                                 input logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] carry_save_carry(input logic [31:0] a,
+                                                   input logic [31:0] b,
+                                                   input logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic redundant_t multiply_accumulate(input logic [31:0] state,
+                                                     input logic [12:0] multiplicand,
+                                                     input logic [11:0] multiplier);
+    logic [12:0] digits;
+    logic [31:0] rows [8];
+    logic [31:0] sum1;
+    logic [31:0] carry1;
+    logic [31:0] sum2;
+    logic [31:0] carry2;
+    logic [31:0] sum3;
+    logic [31:0] carry3;
+    logic [31:0] sum4;
+    logic [31:0] carry4;
+    logic [31:0] sum5;
+    logic [31:0] carry5;
+    redundant_t  result;
+
+    // Terms and the correction row
+    digits  = {multiplier, 1'b0};
+    rows[0] = state;
+    rows[7] = SIGN_OFFSET;
+    for (int i = 0; i < 6; i++) begin
+      rows[i + 1]    = booth_term(multiplicand, digits[2 * i +: 3]) << (2 * i);
+      rows[7][2 * i] = multiplier[2 * i + 1];
+    end
+
+    // Four levels of carry-save adders
+    sum1         = carry_save_sum(rows[0], rows[1], rows[2]);
+    carry1       = carry_save_carry(rows[0], rows[1], rows[2]);
+    sum2         = carry_save_sum(rows[3], rows[4], rows[5]);
+    carry2       = carry_save_carry(rows[3], rows[4], rows[5]);
+    sum3         = carry_save_sum(sum1, carry1, sum2);
+    carry3       = carry_save_carry(sum1, carry1, sum2);
+    sum4         = carry_save_sum(carry2, rows[6], rows[7]);
+    carry4       = carry_save_carry(carry2, rows[6], rows[7]);
+    sum5         = carry_save_sum(sum3, carry3, sum4);
+    carry5       = carry_save_carry(sum3, carry3, sum4);
+    result.sum   = carry_save_sum(sum5, carry5, carry4);
+    result.carry = carry_save_carry(sum5, carry5, carry4);
+    return result;
+  endfunction
+
+  // CARRY TREES
+  // Each of the four adds (low and high part, real and imaginary) takes its
+  // carries from a Kogge-Stone prefix tree whose merged signals are kept as
+  // nets of their own. Synthesis otherwise maps a carry chain to a ripple wherever
+  // the design as a whole leaves slack, and the datapath, spread along the
+  // macro edge, cannot afford that after placement. A group that reaches
+  // bit 0 never propagates, since no carry enters below bit 0, and a group
+  // propagate that no later level reads is not built.
+  function automatic bit propagate_used(int level, int index, int width, int levels);
+    int span;
+    if (level >= levels) begin
+      return 1'b0;
+    end
+    span = 1 << level;
+    if (index >= span) begin
+      return 1'b1;
+    end
+    if ((index + span < width) && propagate_used(level + 1, index + span, width, levels)) begin
+      return 1'b1;
+    end
+    return propagate_used(level + 1, index, width, levels);
+  endfunction
+
+  logic [HIGH_BITS-1:0] add_first [4];    // adds 0 and 1 low, 2 and 3 high
+  logic [HIGH_BITS-1:0] add_second [4];
+  logic                 add_carry_in [4];
+  logic [HIGH_BITS-1:0] add_sum [4];
+  logic                 add_carry_out [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_add
+    localparam int WIDTH   = (n < 2) ? LOW_BITS - 2 : HIGH_BITS;
+    localparam int CARRIES = (n < 2) ? WIDTH : WIDTH - 1;    // the high part needs no carry out
+    localparam int LEVELS  = $clog2(CARRIES);
+
+    logic [WIDTH-1:0]                half_sum;
+    logic [LEVELS:0][CARRIES-1:0]    group_generate;
+    logic [LEVELS-1:0][CARRIES-1:0]  group_propagate;
+
+    assign half_sum = add_first[n][WIDTH-1:0] ^ add_second[n][WIDTH-1:0];
+
+    // Bit 0 takes the carry in as a full adder
+    assign group_generate[0][0]  = (add_first[n][0] & add_second[n][0]) | (half_sum[0] & add_carry_in[n]);
+    assign group_propagate[0][0] = 1'b0;
+    if (CARRIES > 1) begin : g_first
+      assign group_generate[0][CARRIES-1:1]  = add_first[n][CARRIES-1:1] & add_second[n][CARRIES-1:1];
+      assign group_propagate[0][CARRIES-1:1] = half_sum[CARRIES-1:1];
+    end
+
+    for (genvar l = 1; l <= LEVELS; l++) begin : g_level
+      localparam int SPAN = 1 << (l - 1);
+      for (genvar i = 0; i < CARRIES; i++) begin : g_bit
+        if (i >= SPAN) begin : g_merge
+          (* keep *) logic merged_generate;
+
+          assign merged_generate      = group_generate[l-1][i]
+                                      | (group_propagate[l-1][i] & group_generate[l-1][i-SPAN]);
+          assign group_generate[l][i] = merged_generate;
+          if (propagate_used(l, i, CARRIES, LEVELS)) begin : g_propagate
+            (* keep *) logic merged_propagate;
+
+            assign merged_propagate      = group_propagate[l-1][i] & group_propagate[l-1][i-SPAN];
+            assign group_propagate[l][i] = merged_propagate;
+          end else if (l < LEVELS) begin : g_unused
+            assign group_propagate[l][i] = group_propagate[l-1][i];
+          end
+        end else begin : g_pass
+          assign group_generate[l][i] = group_generate[l-1][i];
+          if (l < LEVELS) begin : g_propagate
+            assign group_propagate[l][i] = group_propagate[l-1][i];
+          end
+        end
+      end
+    end
+
+    assign add_sum[n][WIDTH-1:0] = half_sum ^ {group_generate[LEVELS][WIDTH-2:0], add_carry_in[n]};
+    if (n < 2) begin : g_low
+      assign add_carry_out[n] = group_generate[LEVELS][CARRIES-1];
+    end else begin : g_high
+      assign add_carry_out[n] = 1'b0;
+    end
+    if (WIDTH < HIGH_BITS) begin : g_narrow
+      assign add_sum[n][HIGH_BITS-1:WIDTH] = '0;
+    end
+  end
+
+  // A fresh window's first update takes the state as zero here.
+  logic [31:0] state_re;
+  logic [31:0] state_im;
+  redundant_t  reduced_re;
+  redundant_t  reduced_im;
+
+  assign state_re   = read_zero ? 32'd0 : readout_re;
+  assign state_im   = read_zero ? 32'd0 : readout_im;
+  assign reduced_re = multiply_accumulate(state_re, operand_difference, operand_cos);
+  assign reduced_im = multiply_accumulate(state_im, operand_difference, operand_sin);
+
+  // Only the state and one term reach column 0, so the last carry row is zero
+  // in bits 1 and 0 and the sum row passes there unchanged.
+  assign add_first[0]    = HIGH_BITS'(reduced_re.sum[LOW_BITS-1:2]);
+  assign add_second[0]   = HIGH_BITS'(reduced_re.carry[LOW_BITS-1:2]);
+  assign add_carry_in[0] = 1'b0;
+  assign add_first[1]    = HIGH_BITS'(reduced_im.sum[LOW_BITS-1:2]);
+  assign add_second[1]   = HIGH_BITS'(reduced_im.carry[LOW_BITS-1:2]);
+  assign add_carry_in[1] = 1'b0;
+
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_re    <= 25'sd0;
-      product_im    <= 25'sd0;
-      state_re      <= 32'sd0;
-      state_im      <= 32'sd0;
-      product_entry <= 6'd0;
-      product_bank  <= 1'b0;
+      partial_low_re   <= '0;
+      partial_low_im   <= '0;
+      partial_sum_re   <= '0;
+      partial_sum_im   <= '0;
+      partial_carry_re <= '0;
+      partial_carry_im <= '0;
+      product_entry    <= 6'd0;
+      product_bank     <= 1'b0;
     end else begin
-      product_re    <= operand_difference * operand_cos;
-      product_im    <= operand_difference * operand_sin;
-      state_re      <= read_zero ? 32'sd0 : readout_re;
-      state_im      <= read_zero ? 32'sd0 : readout_im;
-      product_entry <= readout_entry;
-      product_bank  <= read_write_bank;
+      partial_low_re   <= {add_carry_out[0], add_sum[0][LOW_BITS-3:0], reduced_re.sum[1:0]};
+      partial_low_im   <= {add_carry_out[1], add_sum[1][LOW_BITS-3:0], reduced_im.sum[1:0]};
+      partial_sum_re   <= reduced_re.sum[31:LOW_BITS];
+      partial_sum_im   <= reduced_im.sum[31:LOW_BITS];
+      partial_carry_re <= reduced_re.carry[31:LOW_BITS];
+      partial_carry_im <= reduced_im.carry[31:LOW_BITS];
+      product_entry    <= readout_entry;
+      product_bank     <= read_write_bank;
     end
   end
 
   // ADD
+  // The carry out of the low bits enters the high part as its carry in.
+  assign add_first[2]    = partial_sum_re;
+  assign add_second[2]   = partial_carry_re;
+  assign add_carry_in[2] = partial_low_re[LOW_BITS];
+  assign add_first[3]    = partial_sum_im;
+  assign add_second[3]   = partial_carry_im;
+  assign add_carry_in[3] = partial_low_im[LOW_BITS];
+
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re      <= 32'sd0;
       sum_im      <= 32'sd0;
       sum_address <= 8'd0;
     end else begin
-      sum_re      <= state_re + {{7{product_re[24]}}, product_re};
-      sum_im      <= state_im + {{7{product_im[24]}}, product_im};
+      sum_re      <= {add_sum[2], partial_low_re[LOW_BITS-1:0]};
+      sum_im      <= {add_sum[3], partial_low_im[LOW_BITS-1:0]};
       sum_address <= {1'b0, product_bank, product_entry};
     end
   end

@@ -38,6 +38,7 @@ module emr_ingress (
   logic         delay_enable;
   logic         delay_write;
   logic         delay_half;
+  logic         delay_upper;     // the upper sample word is written
   logic [6:0]   delay_position;
   logic [47:0]  delay0_read_data;
   logic [47:0]  delay1_read_data;
@@ -141,14 +142,16 @@ module emr_ingress (
   end
 
   // DIFFERENCES
-  // A fresh window has no previous window, so x_old counts as zero.
+  // A fresh window has no previous window, so x_old counts as zero. The flag
+  // selects after the subtractors, so its buffer tree to the 208 flops runs
+  // beside them.
   always_ff @(posedge difference_clk or negedge rst_n) begin
     if (!rst_n) begin
       difference <= 208'd0;
     end else begin
       for (int c = 0; c < 16; c++) begin
-        difference[13*c +: 13] <= {sample[12*c+11], sample[12*c +: 12]}
-                                - (fresh ? 13'd0 : {old_sample[12*c+11], old_sample[12*c +: 12]});
+        difference[13*c +: 13] <= fresh ? {sample[12*c+11], sample[12*c +: 12]}
+                                        : {sample[12*c+11], sample[12*c +: 12]} - {old_sample[12*c+11], old_sample[12*c +: 12]};
       end
     end
   end
@@ -157,16 +160,20 @@ module emr_ingress (
   // Phases 1 and 2 write x(p), phases 3 and 4 prefetch x_old(p+1). A window has
   // exactly 128 samples, so position 0 of the next window follows position 127,
   // and the prefetched word waits in the old-sample registers through idle periods.
+  // The write data select has its own flop, which keeps the 96 multiplexer
+  // loads off the address bit.
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_enable   <= 1'b0;
       delay_write    <= 1'b0;
       delay_half     <= 1'b0;
+      delay_upper    <= 1'b0;
       delay_position <= 7'd0;
     end else begin
       delay_enable   <= phase < 6'd4;
       delay_write    <= ~phase[1];
       delay_half     <= phase[0];
+      delay_upper    <= phase == 6'd1;
       delay_position <= phase[1] ? position + 7'd1 : position;
     end
   end
@@ -176,7 +183,7 @@ module emr_ingress (
     .enable     (delay_enable),
     .write      (delay_write),
     .address    ({delay_position, delay_half}),
-    .write_data (delay_half ? sample[95:48] : sample[47:0]),
+    .write_data (delay_upper ? sample[95:48] : sample[47:0]),
     .read_data  (delay0_read_data)
   );
 
@@ -185,7 +192,7 @@ module emr_ingress (
     .enable     (delay_enable),
     .write      (delay_write),
     .address    ({delay_position, delay_half}),
-    .write_data (delay_half ? sample[191:144] : sample[143:96]),
+    .write_data (delay_upper ? sample[191:144] : sample[143:96]),
     .read_data  (delay1_read_data)
   );
 

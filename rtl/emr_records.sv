@@ -47,33 +47,57 @@ module emr_records (
   );
 
   // QUEUE STATE
+  // mcu_rec_ready arrives late in the cycle, so a pop is not applied to the
+  // queue at once. The sent entry stays in entry 0 for one more cycle with
+  // popped set, and the queue shifts at the next edge. Only the pending bits,
+  // the count and the data of a new tail entry then depend on ready, each
+  // through one selection between a popped and a kept version. A sent entry
+  // that is queued again can leave 19 entries in use for that cycle.
+  localparam int ENTRIES = SUMMARIES + 1;
 
-  logic [4:0]             queue [SUMMARIES];   // summary indices, head in entry 0
-  logic [4:0]             queue_count;
+  logic [4:0]             queue [ENTRIES];     // summary indices, head in entry 0 or 1
+  logic [4:0]             queue_count;         // entries in use, the sent one included
+  logic                   popped;              // entry 0 was sent at the last edge
   logic [SUMMARIES-1:0]   pending;             // written and not yet sent
   logic                   output_valid;
   logic                   irq_line;
 
-  logic                   load;
+  logic                   queued;              // an unsent entry waits
   logic                   pop;
   logic [4:0]             head;
   logic [4:0]             frame_summary;
 
-  assign load          = ~output_valid | mcu_rec_ready;
-  assign pop           = load & (queue_count != 5'd0);
-  assign head          = queue[0];
+  assign head          = popped ? queue[1] : queue[0];
+  assign queued        = queue_count != {4'd0, popped};
   assign frame_summary = RECORD_A + {4'd0, frame_index};
+  assign pop           = queued & (~output_valid | mcu_rec_ready);
 
-  // A summary that leaves in this cycle is written afresh and queued again
+  // A summary that leaves in this cycle is written afresh and queued again.
+  // Each value that depends on a pop is computed for both cases. The pairs
+  // that fan out to the queue entries and the count are kept as nets of their
+  // own, so that synthesis cannot fold mcu_rec_ready back into the logic in
+  // front of them.
   logic channel_unsent;
   logic frame_unsent;
-  logic channel_push;
-  logic frame_push;
+  logic channel_push_kept;
+  logic channel_push_popped;
+  logic frame_push_kept;
+  logic frame_push_popped;
+  logic channel_unsent_kept;
+  logic channel_unsent_popped;
+  logic frame_unsent_kept;
+  logic frame_unsent_popped;
 
-  assign channel_unsent = pending[{1'b0, channel_index}] & ~(pop & (head == {1'b0, channel_index}));
-  assign frame_unsent   = pending[frame_summary] & ~(pop & (head == frame_summary));
-  assign channel_push   = channel_write & ~channel_unsent;
-  assign frame_push     = frame_write & ~frame_unsent;
+  assign channel_unsent_kept   = pending[{1'b0, channel_index}];
+  assign channel_unsent_popped = channel_unsent_kept & (head != {1'b0, channel_index});
+  assign frame_unsent_kept     = pending[frame_summary];
+  assign frame_unsent_popped   = frame_unsent_kept & (head != frame_summary);
+  assign channel_unsent        = pop ? channel_unsent_popped : channel_unsent_kept;
+  assign frame_unsent          = pop ? frame_unsent_popped : frame_unsent_kept;
+  assign channel_push_kept     = channel_write & ~channel_unsent_kept;
+  assign channel_push_popped   = channel_write & ~channel_unsent_popped;
+  assign frame_push_kept       = frame_write & ~frame_unsent_kept;
+  assign frame_push_popped     = frame_write & ~frame_unsent_popped;
 
   // CHANNEL SUMMARIES
 
@@ -144,38 +168,62 @@ module emr_records (
   end
 
   // COMPLETION-ORDER QUEUE
+  // After the shift the unsent entries start at entry 0, so new entries go
+  // to the place given by the unsent count. Both places are written whenever
+  // a summary arrives, since an entry past the tail is never read. Only the
+  // choice between channel and frame for the first place waits for ready.
+  logic [ENTRIES:0]   at_count;         // queue_count == k
+  logic [ENTRIES-1:0] at_tail;          // the unsent count is k
+  logic               arrival;
+  logic [4:0]         tail_entry;
+  logic               queue_clk;
 
-  logic [4:0] base;
-  logic [4:0] frame_slot;
-  logic       queue_change;
-  logic       queue_clk;
+  for (genvar k = 0; k <= ENTRIES; k++) begin : g_count
+    assign at_count[k] = queue_count == 5'(k);
+  end
 
-  assign base         = queue_count - {4'd0, pop};
-  assign frame_slot   = base + {4'd0, channel_push};
-  assign queue_change = pop | channel_push | frame_push;
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_tail
+    assign at_tail[k] = popped ? at_count[k + 1] : at_count[k];
+  end
+
+  // The tail takes the frame record when no channel is pushed with it
+  (* keep *) logic [4:0] tail_entry_kept;
+  (* keep *) logic [4:0] tail_entry_popped;
+
+  assign arrival           = channel_write | frame_write;
+  assign tail_entry_kept   = (channel_push_kept | ~frame_write) ? {1'b0, channel_index} : frame_summary;
+  assign tail_entry_popped = (channel_push_popped | ~frame_write) ? {1'b0, channel_index} : frame_summary;
+  assign tail_entry        = pop ? tail_entry_popped : tail_entry_kept;
 
   emr_clock_gate u_queue_gate (
     .clk         (root_clk),
-    .enable      (queue_change),
+    .enable      (popped | arrival),
     .test_enable (gate_open),
     .gclk        (queue_clk)
   );
 
-  for (genvar k = 0; k < SUMMARIES; k++) begin : g_queue
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_queue
     logic [4:0] shifted;
+    logic       frame_here;
 
-    if (k < SUMMARIES - 1) begin : g_shift
-      assign shifted = pop ? queue[k + 1] : queue[k];
+    if (k < ENTRIES - 1) begin : g_shift
+      assign shifted = popped ? queue[k + 1] : queue[k];
     end else begin : g_last
       assign shifted = queue[k];
+    end
+
+    if (k > 0) begin : g_behind
+      assign frame_here = frame_write & at_tail[k - 1];
+    end else begin : g_front
+      assign frame_here = 1'b0;
     end
 
     always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue[k] <= 5'd0;
-      end else if (channel_push && base == 5'(k)) begin
-        queue[k] <= {1'b0, channel_index};
-      end else if (frame_push && frame_slot == 5'(k)) begin
+      end else if (arrival && at_tail[k]) begin
+        queue[k] <= tail_entry;
+      end else if (frame_here) begin
         queue[k] <= frame_summary;
       end else begin
         queue[k] <= shifted;
@@ -183,36 +231,81 @@ module emr_records (
     end
   end
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
+  // Count after the shift and the pushes, from increments of the registered count
+  logic [4:0]            count_shifted;
+  logic [4:0]            count_one;
+  logic [4:0]            count_two;
+  logic [1:0]            pushes_kept;
+  logic [1:0]            pushes_popped;
+  (* keep *) logic [4:0] count_kept;
+  (* keep *) logic [4:0] count_popped;
+
+  assign count_shifted = queue_count - {4'd0, popped};
+  assign count_one     = count_shifted + 5'd1;
+  assign count_two     = count_shifted + 5'd2;
+  assign pushes_kept   = {1'b0, channel_push_kept} + {1'b0, frame_push_kept};
+  assign pushes_popped = {1'b0, channel_push_popped} + {1'b0, frame_push_popped};
+
+  always_comb begin
+    case (pushes_kept)
+      2'd0:    count_kept = count_shifted;
+      2'd1:    count_kept = count_one;
+      default: count_kept = count_two;
+    endcase
+  end
+
+  always_comb begin
+    case (pushes_popped)
+      2'd0:    count_popped = count_shifted;
+      2'd1:    count_popped = count_one;
+      default: count_popped = count_two;
+    endcase
+  end
+
+  logic count_clk;
+
+  emr_clock_gate u_count_gate (
+    .clk         (root_clk),
+    .enable      (pop | popped | arrival),
+    .test_enable (gate_open),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 5'd0;
+      popped      <= 1'b0;
     end else begin
-      queue_count <= frame_slot + {4'd0, frame_push};
+      queue_count <= pop ? count_popped : count_kept;
+      popped      <= pop;
     end
   end
 
   logic [SUMMARIES-1:0] pending_set;
-  logic [SUMMARIES-1:0] pending_clear;
+  logic [SUMMARIES-1:0] pending_head;
+  logic [SUMMARIES-1:0] pending_kept;
+  logic [SUMMARIES-1:0] pending_popped;
 
   always_comb begin
-    pending_set   = '0;
-    pending_clear = '0;
+    pending_set  = '0;
+    pending_head = '0;
     if (channel_write) begin
       pending_set[{1'b0, channel_index}] = 1'b1;
     end
     if (frame_write) begin
       pending_set[frame_summary] = 1'b1;
     end
-    if (pop) begin
-      pending_clear[head] = 1'b1;
-    end
+    pending_head[head] = 1'b1;
   end
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
+  assign pending_kept   = pending | pending_set;
+  assign pending_popped = (pending & ~pending_head) | pending_set;
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~pending_clear) | pending_set;
+      pending <= pop ? pending_popped : pending_kept;
     end
   end
 
@@ -266,8 +359,8 @@ module emr_records (
       irq_line     <= 1'b0;
     end else begin
       irq_line <= irq_request;
-      if (load) begin
-        output_valid <= (queue_count != 5'd0);
+      if (~output_valid | mcu_rec_ready) begin
+        output_valid <= queued;
       end
     end
   end

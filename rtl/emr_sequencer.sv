@@ -158,6 +158,7 @@ module emr_sequencer (
   logic        slot_bank;
 
   logic [11:0] frame_number;    // frame of the next window
+  logic        frame_step;      // a window that ends its frame has just started
   logic [1:0]  frame_wpos;      // position of the next window in its frame
   logic        window_parity;   // bank of the next window
   logic        fresh_pending;
@@ -178,7 +179,6 @@ module emr_sequencer (
   logic [2:0]  start_index;
   logic        start_active;
   logic [1:0]  start_last_wpos;
-  logic        start_last;
   logic [31:0] start_select;
   logic [2:0]  start_segment;
 
@@ -186,7 +186,6 @@ module emr_sequencer (
   assign start_index     = (restart | (slot_index == start_duty)) ? 3'd0 : slot_index + 3'd1;
   assign start_active    = (start_index == 3'd0);
   assign start_last_wpos = (mode == MODE_COARSE) ? 2'd3 : frame_length;
-  assign start_last      = (frame_wpos == start_last_wpos);
   assign start_select    = (mode == MODE_COARSE) ? {16{frame_wpos}} : coil_list[32 * frame_wpos +: 32];
 
   always_comb begin
@@ -196,6 +195,41 @@ module emr_sequencer (
       start_segment = SEG_SETTLE;
     end else begin
       start_segment = SEG_WINDOW;
+    end
+  end
+
+  // SEGMENT ENDS
+  // The period state changes only at the end of phase 62 and the active set
+  // only at a commit (phase 0, or an aligning strobe, after which the timer
+  // reads 1). These compares are registered in phases 63 and 1, so they are
+  // up to date whenever the period advance or a commit instant reads them.
+  logic burst_done;             // count == BURST - 1
+  logic settle_done;            // count == SETTLE - 1
+  logic guard_done;             // count == GUARD - 1
+  logic window_done;            // count == 127
+  logic start_last;             // the next window ends its frame
+  logic done_clk;
+
+  emr_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      ((phase == 6'd63) | (phase == 6'd1)),
+    .test_enable (gate_open),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_done  <= 1'b0;
+      settle_done <= 1'b0;
+      guard_done  <= 1'b0;
+      window_done <= 1'b0;
+      start_last  <= 1'b1;
+    end else begin
+      burst_done  <= count == burst - 8'd1;
+      settle_done <= count == settle - 8'd1;
+      guard_done  <= count == guard - 8'd1;
+      window_done <= count == 8'd127;
+      start_last  <= frame_wpos == start_last_wpos;
     end
   end
 
@@ -210,7 +244,7 @@ module emr_sequencer (
   logic        window_abort;
 
   assign window_abort = (segment == SEG_WINDOW) & slot_active & window_error;
-  assign window_end   = (segment == SEG_WINDOW) & slot_active & (count == 8'd127);
+  assign window_end   = (segment == SEG_WINDOW) & slot_active & window_done;
 
   always_comb begin
     segment_next = segment;
@@ -221,14 +255,14 @@ module emr_sequencer (
         slot_start = (mode != MODE_STOP);
       end
       SEG_BURST: begin
-        if (count == burst - 8'd1) begin
+        if (burst_done) begin
           segment_next = (settle != 8'd0) ? SEG_SETTLE : SEG_WINDOW;
         end else begin
           count_next   = count + 8'd1;
         end
       end
       SEG_SETTLE: begin
-        if (count == settle - 8'd1) begin
+        if (settle_done) begin
           segment_next = SEG_WINDOW;
         end else begin
           count_next   = count + 8'd1;
@@ -237,7 +271,7 @@ module emr_sequencer (
       SEG_WINDOW: begin
         if (window_abort) begin
           segment_next = SEG_DRAIN;
-        end else if (count == 8'd127) begin
+        end else if (window_done) begin
           if ((guard != 8'd0) & ~restart) begin
             segment_next = SEG_GUARD;
           end else begin
@@ -248,7 +282,7 @@ module emr_sequencer (
         end
       end
       SEG_GUARD: begin
-        slot_start = (count == guard - 8'd1) | restart;
+        slot_start = guard_done | restart;
         count_next = count + 8'd1;
       end
       SEG_DRAIN: begin
@@ -277,8 +311,8 @@ module emr_sequencer (
   logic commit_instant;
 
   assign slot_final = slot_active & slot_last
-                    & (((segment == SEG_GUARD) & (count == guard - 8'd1))
-                    |  ((segment == SEG_WINDOW) & (count == 8'd127) & (guard == 8'd0)));
+                    & (((segment == SEG_GUARD) & guard_done)
+                    |  ((segment == SEG_WINDOW) & window_done & (guard == 8'd0)));
 
   assign commit_instant = ((segment == SEG_IDLE) & ((phase == 6'd0) | align_now))
                         | ((segment == SEG_WINDOW | segment == SEG_GUARD) & (phase == 6'd0) & slot_final)
@@ -292,7 +326,7 @@ module emr_sequencer (
 
   emr_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (advance | align_now | commit | error_now),
+    .enable      (advance | align_now | commit | error_now | frame_step),
     .test_enable (gate_open),
     .gclk        (state_clk)
   );
@@ -304,7 +338,7 @@ module emr_sequencer (
       readout_on       <= 1'b0;
       slot_index       <= 3'd0;
       slot_active      <= 1'b0;
-      frame_number     <= 12'd0;
+      frame_step       <= 1'b0;
       frame_wpos       <= 2'd0;
       window_parity    <= 1'b0;
       fresh_pending    <= 1'b1;
@@ -312,6 +346,7 @@ module emr_sequencer (
       resync_frame_end <= 1'b0;
       error_flag       <= 1'b0;
     end else begin
+      frame_step <= window_start & start_last;
       if (error_now) begin
         error_flag <= 1'b1;
       end
@@ -338,13 +373,33 @@ module emr_sequencer (
           window_parity <= ~window_parity;
           fresh_pending <= 1'b0;
           if (start_last) begin
-            frame_wpos   <= 2'd0;
-            frame_number <= frame_number + 12'd1;
+            frame_wpos <= 2'd0;
           end else begin
-            frame_wpos   <= frame_wpos + 2'd1;
+            frame_wpos <= frame_wpos + 2'd1;
           end
         end
       end
+    end
+  end
+
+  // FRAME NUMBER
+  // The number steps in the cycle after the start of a frame's last window,
+  // which keeps its incrementer off the period advance. It is read only at
+  // the next window start.
+  logic frame_clk;
+
+  emr_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_step),
+    .test_enable (gate_open),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= 12'd0;
+    end else begin
+      frame_number <= frame_number + 12'd1;
     end
   end
 
