@@ -432,13 +432,13 @@ module emr_dft_lane #(
       localparam int SPAN = 1 << (l - 1);
       for (genvar i = 0; i < CARRIES; i++) begin : g_bit
         if (i >= SPAN) begin : g_merge
-          (* keep *) logic merged_generate;
+          logic merged_generate;
 
           assign merged_generate      = group_generate[l-1][i]
                                       | (group_propagate[l-1][i] & group_generate[l-1][i-SPAN]);
           assign group_generate[l][i] = merged_generate;
           if (propagate_used(l, i, CARRIES, LEVELS)) begin : g_propagate
-            (* keep *) logic merged_propagate;
+            logic merged_propagate;
 
             assign merged_propagate      = group_propagate[l-1][i] & group_propagate[l-1][i-SPAN];
             assign group_propagate[l][i] = merged_propagate;

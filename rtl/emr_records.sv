@@ -187,8 +187,8 @@ module emr_records (
   end
 
   // The tail takes the frame record when no channel is pushed with it
-  (* keep *) logic [4:0] tail_entry_kept;
-  (* keep *) logic [4:0] tail_entry_popped;
+  logic [4:0] tail_entry_kept;
+  logic [4:0] tail_entry_popped;
 
   assign arrival           = channel_write | frame_write;
   assign tail_entry_kept   = (channel_push_kept | ~frame_write) ? {1'b0, channel_index} : frame_summary;
@@ -237,8 +237,8 @@ module emr_records (
   logic [4:0]            count_two;
   logic [1:0]            pushes_kept;
   logic [1:0]            pushes_popped;
-  (* keep *) logic [4:0] count_kept;
-  (* keep *) logic [4:0] count_popped;
+  logic [4:0] count_kept;
+  logic [4:0] count_popped;
 
   assign count_shifted = queue_count - {4'd0, popped};
   assign count_one     = count_shifted + 5'd1;
