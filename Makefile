@@ -96,6 +96,7 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 include flow/backend.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 # The signoff command judges what the flow built; each partial run has its
@@ -124,4 +125,5 @@ handoff: finish views
 signoff: handoff
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
 	$(MAKE) backend-checks
+	$(MAKE) project-checks
 	@grep -E "^SIGNOFF" build/signoff/emr_demod/report.txt 2>/dev/null || true

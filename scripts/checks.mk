@@ -1,0 +1,81 @@
+# PROJECT CHECKS
+# Scan shift through every chain, four-state reset check of the RTL, and the
+# power ratios of the search workloads. Each reads what the flow has built so
+# far and fails when it is missing. NETLIST=... picks another netlist for
+# scan-shift and power-ratios.
+CHECKS_OUT := build/checks
+CHECK_JOBS ?= 4
+CHECK_CELLS := $(CHECKS_OUT)/cells.v
+CHECK_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_ENV := CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST="$(NETLIST)"
+
+.PHONY: project-checks project-selftests scan-shift xcheck power-ratios \
+  selftest-scan-shift selftest-xcheck selftest-power-ratios
+.NOTPARALLEL: project-checks project-selftests
+
+project-checks: scan-shift xcheck power-ratios
+
+project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios
+
+# Gate-level simulation models of the kit's cells, from Liberty. The latch
+# clock gates are missing there and come from scripts/scan_shift_gate.v.
+$(CHECK_CELLS): $(CHECK_LIBERTY)
+	@mkdir -p $(CHECKS_OUT)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_LIBERTY); write_verilog -noattr $@"
+
+scan-shift: $(CHECK_CELLS)
+	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/scan_shift bash scripts/scan_shift.sh check
+
+xcheck:
+	CHECK_OUT=$(CHECKS_OUT)/xcheck bash scripts/xcheck.sh
+
+power-ratios: $(CHECK_CELLS)
+	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/power_ratios bash scripts/power_ratios.sh check
+
+# SELF-TESTS
+# Each check must reject a copy with one fault planted in it.
+
+# Two flops of chain 2 trade scan inputs, and in another copy the scan-mode
+# gate of fe_tx_en is opened.
+selftest-scan-shift: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_OUT)/selftest_swapped $(CHECKS_OUT)/selftest_ungated
+	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/scan_shift bash scripts/scan_shift.sh plant \
+	  $(CHECKS_OUT)/selftest_swapped/netlist.v
+	@if $(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/selftest_swapped bash scripts/scan_shift.sh check \
+	  $(CHECKS_OUT)/selftest_swapped/netlist.v > $(CHECKS_OUT)/selftest_swapped/check.log 2>&1; then \
+	  echo "selftest: scan-shift passed the swapped chain"; exit 1; fi
+	@grep "MISS: pattern out after" $(CHECKS_OUT)/selftest_swapped/check.log \
+	  || { tail -20 $(CHECKS_OUT)/selftest_swapped/check.log; echo "selftest: the simulation missed the short chain"; exit 1; }
+	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/scan_shift bash scripts/scan_shift.sh plant-hold \
+	  $(CHECKS_OUT)/selftest_ungated/netlist.v
+	@if $(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/selftest_ungated bash scripts/scan_shift.sh check \
+	  $(CHECKS_OUT)/selftest_ungated/netlist.v > $(CHECKS_OUT)/selftest_ungated/check.log 2>&1; then \
+	  echo "selftest: scan-shift passed the ungated fe_tx_en"; exit 1; fi
+	@grep -m1 "high in scan mode: fe_tx_en" $(CHECKS_OUT)/selftest_ungated/check.log \
+	  || { tail -20 $(CHECKS_OUT)/selftest_ungated/check.log; echo "selftest: the simulation missed fe_tx_en"; exit 1; }
+	@echo "selftest: scan-shift rejects a swapped chain and an ungated fe_tx_en"
+
+# s_axi_awready loses its reset, so it holds X while the AXI side idles.
+selftest-xcheck:
+	@mkdir -p $(CHECKS_OUT)/selftest_unreset
+	sed '0,/^\s*s_axi_awready\s*<=\s*1.b0;/{//d}' rtl/emr_axi_frontend.sv \
+	  > $(CHECKS_OUT)/selftest_unreset/emr_axi_frontend.sv
+	@! cmp -s rtl/emr_axi_frontend.sv $(CHECKS_OUT)/selftest_unreset/emr_axi_frontend.sv \
+	  || { echo "selftest: no reset of s_axi_awready was found to remove"; exit 1; }
+	@if CHECK_OUT=$(CHECKS_OUT)/selftest_unreset bash scripts/xcheck.sh \
+	  rtl/emr_axi_frontend.sv=$(CHECKS_OUT)/selftest_unreset/emr_axi_frontend.sv \
+	  > $(CHECKS_OUT)/selftest_unreset/check.log 2>&1; then \
+	  echo "selftest: xcheck passed the missing reset"; exit 1; fi
+	@grep "s_axi_awready .*MISS: X or Z" $(CHECKS_OUT)/selftest_unreset/check.log \
+	  || { tail -12 $(CHECKS_OUT)/selftest_unreset/check.log; echo "selftest: xcheck did not fail on s_axi_awready"; exit 1; }
+	@echo "selftest: xcheck rejects an output register without reset"
+
+# The fine-scan activity is taken in stop mode, before the first commit.
+selftest-power-ratios: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_OUT)/selftest_idle
+	@if $(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/selftest_idle bash scripts/power_ratios.sh idle-fine \
+	  > $(CHECKS_OUT)/selftest_idle/check.log 2>&1; then \
+	  echo "selftest: power-ratios passed an idle fine-scan window"; exit 1; fi
+	@grep "/ fine .*MISS$$" $(CHECKS_OUT)/selftest_idle/check.log \
+	  || { tail -12 $(CHECKS_OUT)/selftest_idle/check.log; echo "selftest: power-ratios failed, but not on a ratio"; exit 1; }
+	@echo "selftest: power-ratios rejects ratios over their limits"
