@@ -161,7 +161,7 @@ Schedule
 
 Each lane has 64 slots a sample period. In slot e the lane issues the port A
 read of entry e, registers the read data at the macro pins one cycle later,
-multiplies from registered operands (one cycle), adds (one cycle) and drives
+multiplies and accumulates from registered operands (two cycles) and drives
 port B with the registered sum. A valid bit travels with every slot's
 operation through each stage of the update and the readout, so an operation
 issued in the last slots of a period completes in the next one whatever that
@@ -191,7 +191,7 @@ twiddle pair of slot e registered                      e
 port A read of entry e at the macro pins               e
 read data registered at the macro pins                 e+1
 operands d, C and S registered                         e+1
-products, and the state or zero, registered            e+2
+state and products reduced to two rows, registered     e+2
 sum registered                                         e+3
 port B write of entry e                                e+4
 =====================================================  ==========================
@@ -200,9 +200,11 @@ The delay line is read for the position after the current one, so x_old of the
 next processed sample waits in its registers before that sample's period
 starts, through any idle periods and stops. A window has exactly 128 processed
 samples, or the next window is fresh, so the position after 127 is position 0
-of the next window. Because d settles only at the end of phase 0, the state
-read of slot e waits one cycle beside its products. The last slot writes port B
-at the end of phase 3 of the next period, well before entry 63 is read again.
+of the next window. Because d settles only at the end of phase 0, the operands
+of slot e are registered with its read data, and the state (zero for a fresh
+window's first update) joins the products in the reduction. The last slot
+writes port B at the end of phase 3 of the next period, well before entry 63 is
+read again.
 
 Latency budget at BINS = 8, from the edge at which the west input register
 captures a window's last sample (t0):
@@ -331,8 +333,9 @@ coil order, with S the rounded spectrum in SB_S:
   not become part of the baseline.
 * otherwise the word is left as it is.
 
-The valid bit used by the pass is the one at pass time. The pass takes two
-SB_B cycles per word (read, then write).
+The valid bit used by the pass is the one at pass time. The pass takes three
+cycles per word. It reads SB_B and SB_S, reads SB_S again for the upper half
+of the word, and writes the word back five cycles after its first read.
 
 Frames
 ------
@@ -366,11 +369,12 @@ in this order. It ends within 1,500 cycles, well before the next readout.
 
 The tracker and position read SB_S and SB_B as they are at frame end, and
 subtract the baseline of a coil whose valid bit is set then (a reload after
-the readout may have cleared it). Steps 1 to 4 take at most about 370 cycles
-(five divisions of 50 cycles, four sequential products of 18 cycles and the
-reads). The baseline pass takes one cycle for each coil that it leaves alone
-and BINS cycles for each coil that it tracks or loads, so the whole work is
-at most about 890 cycles at BINS = 8 and 760 at BINS = 6.
+the readout may have cleared it). Steps 1 to 4 take at most about 240 cycles
+(five divisions of 22 cycles, two sequential sums of two products of 36
+cycles each, and the reads). The baseline pass takes one cycle for each coil
+that it leaves alone and 3 BINS / 2 cycles for each coil that it tracks or
+loads, so the whole work is at most about 1,020 cycles at BINS = 8 and 830 at
+BINS = 6.
 
 A frame whose windows were all aborted has no eligible coil, so only its two
 records are produced (not present, k*, strongest coil and M* 0, no baseline
@@ -414,8 +418,11 @@ and
   -127 to 127)
 
 An axis with no eligible coil gives position 0, tilt 0 and its valid flag
-clear. All divisions truncate toward zero and share one sequential signed
-divider (``emr_divider``, 48-bit dividend, 40-bit divisor).
+clear. All divisions truncate toward zero and share one sequential divider
+(``emr_divider``). It divides magnitudes, a 42-bit dividend by a 35-bit
+divisor, into ten quotient bits, which hold every position and tilt quotient
+and show when the tracker's must be clamped. The tracker and position units
+fold the signs in without a negation.
 
 Sequencer
 ---------
@@ -559,8 +566,10 @@ Timing
   fast one, more than the early SRAM clock covers. We budget one delay cell
   (``sg13g2_dlygate4sd3_1``) for each of the about 500 driven SRAM inputs,
   about 8,000 um2, in the pin strips beside the macros.
-* Each 13x12 multiply takes one cycle from registered operands, and each add
-  one cycle.
+* The state and the two 13x12 products of an update (radix-4 Booth terms)
+  are reduced to two carry-save rows in one cycle from registered operands,
+  and the low 8 bits of the rows are added in the same cycle. The high 24 bits
+  are added in the next cycle. Every carry comes from a prefix tree.
 * The three ready inputs (``mcu_rec_ready``, ``s_axi_rready``,
   ``s_axi_bready``) are not registered. The east path has about 2 ns of slack.
 * No multicycle or false path inside a clock is used. The reset pins carry a
@@ -625,7 +634,7 @@ module                   function
                          and baseline pass
 ``emr_freq_tracker``     three-point interpolation and pressure map
 ``emr_position``         seven-coil centroid and tilt for each axis
-``emr_divider``          sequential signed divider, truncating toward zero
+``emr_divider``          sequential divider of magnitudes, ten quotient bits
 ``emr_sequencer``        sample timer, strobe checks, slots, modes, commit, window context, the
                          enables of every unit a period ahead
 ``emr_axi_frontend``     AXI4-Lite slave on ``axi_clk``, request and acknowledge to the core

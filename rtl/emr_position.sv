@@ -4,18 +4,18 @@ module emr_position (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
-  input  logic [5:0]  center,         // strongest coil on the axis
-  input  logic        sample_valid,   // offsets -3, -2, -1, 0, 3, 2, 1 in turn
+  input  logic [5:0]  center,          // strongest coil on the axis
+  input  logic        sample_valid,    // offsets -3, -2, -1, 0, 3, 2, 1 in turn
   input  logic        sample_zero,
-  input  logic [15:0] sample_re,
-  input  logic [15:0] sample_im,
-  output logic        div_start,
-  output logic [47:0] div_dividend,
-  output logic [39:0] div_divisor,
+  input  logic [16:0] sample_re,       // before saturation to 16 bits
+  input  logic [16:0] sample_im,
+  output logic        div_start,       // also loads the divisor
+  output logic [41:0] div_dividend,
+  output logic [34:0] div_divisor,
   input  logic        div_done,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0] div_quotient,   // the quotients here fit 16 bits
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [9:0]  div_quotient,
+  input  logic [25:0] div_remainder,
+  input  logic        div_exact_next,
   output logic        done,
   output logic [15:0] position,
   output logic [7:0]  tilt
@@ -28,6 +28,7 @@ module emr_position (
     POSITION_DIVIDE,
     TILT_START,
     TILT_DIVIDE,
+    TILT_CORRECT,
     FINISH
   } state_t;
 
@@ -44,26 +45,64 @@ module emr_position (
     endcase
   endfunction
 
-  // SAMPLE MAGNITUDE
+  // |sat16(value)|, with |-32768| = 32768
+  function automatic logic [15:0] absolute(input logic [16:0] value);
+    logic [15:0] saturated;
+    if (value[16] == value[15]) begin
+      saturated = value[15:0];
+    end else begin
+      saturated = value[16] ? 16'h8000 : 16'h7fff;
+    end
+    return saturated[15] ? 16'd0 - saturated : saturated;
+  endfunction
+
+  // ABSOLUTE VALUES
 
   logic [2:0]  sample_count;
+  logic        absolute_valid;
+  logic        absolute_zero;
+  logic [2:0]  absolute_index;
+  logic [15:0] absolute_re;
+  logic [15:0] absolute_im;
+  logic        absolute_clk;
+
+  emr_clock_gate u_absolute_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gclk        (absolute_clk)
+  );
+
+  always_ff @(posedge absolute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absolute_zero  <= 1'b0;
+      absolute_index <= '0;
+      absolute_re    <= '0;
+      absolute_im    <= '0;
+    end else begin
+      absolute_zero  <= sample_zero;
+      absolute_index <= sample_count;
+      absolute_re    <= absolute(sample_re);
+      absolute_im    <= absolute(sample_im);
+    end
+  end
+
+  // MAGNITUDE
+  // max + min / 2, with both sums formed beside the comparison
+
   logic        magnitude_valid;
   logic [2:0]  magnitude_index;
   logic [15:0] magnitude;
-  logic [15:0] abs_re;
-  logic [15:0] abs_im;
-  logic [15:0] larger;
-  logic [15:0] smaller;
+  logic [15:0] re_larger;
+  logic [15:0] im_larger;
   logic        magnitude_clk;
 
-  assign abs_re  = sample_re[15] ? 16'd0 - sample_re : sample_re;
-  assign abs_im  = sample_im[15] ? 16'd0 - sample_im : sample_im;
-  assign larger  = (abs_re > abs_im) ? abs_re : abs_im;
-  assign smaller = (abs_re > abs_im) ? abs_im : abs_re;
+  assign re_larger = absolute_re + {1'b0, absolute_im[15:1]};
+  assign im_larger = absolute_im + {1'b0, absolute_re[15:1]};
 
   emr_clock_gate u_magnitude_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (absolute_valid),
     .test_enable (scan_en),
     .gclk        (magnitude_clk)
   );
@@ -73,8 +112,12 @@ module emr_position (
       magnitude       <= '0;
       magnitude_index <= '0;
     end else begin
-      magnitude       <= sample_zero ? 16'd0 : larger + (smaller >> 1);
-      magnitude_index <= sample_count;
+      if (absolute_zero) begin
+        magnitude <= 16'd0;
+      end else begin
+        magnitude <= (absolute_re > absolute_im) ? re_larger : im_larger;
+      end
+      magnitude_index <= absolute_index;
     end
   end
 
@@ -142,28 +185,33 @@ module emr_position (
   // den = sum W m, and L and R per side. The moment num = sum o W m is
   // built from the partial side sums: after each left sample num -= L, and
   // after each right sample num += R, which weights a sample by its distance.
+  // When the sums are complete, the side adders turn L and R into R + L and
+  // R - L in place for the tilt.
 
   logic        sum_valid;
   logic [2:0]  sum_index;
-  logic [25:0] denominator;
-  logic [24:0] left;
-  logic [24:0] right;
-  logic [26:0] moment;
-  logic        weighted_left;
-  logic        weighted_right;
   logic        sum_left;
   logic        sum_right;
+  logic        combine;
+  logic [25:0] denominator;
+  logic [25:0] left;          // L, then R + L
+  logic [25:0] right;         // R, then R - L
+  logic [25:0] moment;
+  logic [25:0] left_addend;
+  logic [25:0] right_addend;
+  logic        weighted_left;
+  logic        weighted_right;
   logic        sum_clk;
   logic        moment_clk;
 
   assign weighted_left  = (weighted_index < 3'd3);
   assign weighted_right = (weighted_index > 3'd3);
-  assign sum_left       = (sum_index < 3'd3);
-  assign sum_right      = (sum_index > 3'd3);
+  assign left_addend    = combine ? right : {2'd0, weighted};
+  assign right_addend   = combine ? ~left : {2'd0, weighted};
 
   emr_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (start | weighted_valid),
+    .enable      (start | weighted_valid | combine),
     .test_enable (scan_en),
     .gclk        (sum_clk)
   );
@@ -173,27 +221,26 @@ module emr_position (
       denominator <= '0;
       left        <= '0;
       right       <= '0;
-      sum_index   <= '0;
     end else if (start) begin
       denominator <= '0;
       left        <= '0;
       right       <= '0;
-      sum_index   <= '0;
     end else begin
-      denominator <= denominator + {2'd0, weighted};
-      if (weighted_left) begin
-        left <= left + {1'b0, weighted};
+      if (~combine) begin
+        denominator <= denominator + {2'd0, weighted};
       end
-      if (weighted_right) begin
-        right <= right + {1'b0, weighted};
+      if (weighted_left | combine) begin
+        left <= left + left_addend;
       end
-      sum_index <= weighted_index;
+      if (weighted_right | combine) begin
+        right <= right + right_addend + {25'd0, combine};
+      end
     end
   end
 
   emr_clock_gate u_moment_gate (
     .clk         (clk),
-    .enable      (start | sum_valid),
+    .enable      (start | sum_left | sum_right),
     .test_enable (scan_en),
     .gclk        (moment_clk)
   );
@@ -203,34 +250,43 @@ module emr_position (
       moment <= '0;
     end else if (start) begin
       moment <= '0;
-    end else if (sum_left) begin
-      moment <= moment - {2'd0, left};
-    end else if (sum_right) begin
-      moment <= moment + {2'd0, right};
+    end else begin
+      moment <= moment + (sum_left ? ~left : right) + {25'd0, sum_left};
     end
   end
 
   // DIVISIONS
-  // position = 256 center + trunc(256 num / den), tilt = trunc(127 (R - L) / (R + L))
+  // position = 256 center + trunc(256 num / den). A negative moment is divided
+  // as its complement 256 |num| - 1, and the quotient gains one when the
+  // remainder reaches den - 1.
+  // tilt = trunc(127 (R - L) / (R + L)) = q - (r < |R - L|), with q and r the
+  // quotient and remainder of 128 |R - L| / (R + L). A negative R - L is
+  // divided as 128 |R - L| - 1 and compared with |R - L| - 1, which gives the
+  // same q - (r < ...).
 
-  logic [25:0] side;
-  logic [25:0] difference;
-  logic [32:0] tilt_dividend;
+  logic        moment_negative;
+  logic [25:0] moment_magnitude;   // |num|, or |num| - 1 when negative
+  logic        side_negative;
+  logic [25:0] side_magnitude;     // |R - L|, or |R - L| - 1 when negative
   logic        zero_denominator;
   logic        zero_side;
   logic        last_sum;
+  logic        tilt_operands;
 
-  assign side             = {1'b0, right} + {1'b0, left};
-  assign difference       = {1'b0, right} - {1'b0, left};
-  assign tilt_dividend    = {difference, 7'd0} - {{7{difference[25]}}, difference};
+  assign moment_negative  = moment[25];
+  assign moment_magnitude = moment ^ {26{moment_negative}};
+  assign side_negative    = right[25];
+  assign side_magnitude   = right ^ {26{side_negative}};
   assign zero_denominator = (denominator == 26'd0);
-  assign zero_side        = (side == 26'd0);
+  assign zero_side        = (left == 26'd0);
   assign last_sum         = sum_valid & (sum_index == 3'd6);
 
+  // The operands are chosen by a register that turns to the tilt once the
+  // position division has started, so the selects do not wait on the state.
   assign div_start    = ((state == POSITION_START) & ~zero_denominator) | ((state == TILT_START) & ~zero_side);
-  assign div_dividend = (state == POSITION_START) ? {{13{moment[26]}}, moment, 8'd0}
-                                                  : {{15{tilt_dividend[32]}}, tilt_dividend};
-  assign div_divisor  = (state == POSITION_START) ? {14'd0, denominator} : {14'd0, side};
+  assign div_dividend = tilt_operands ? {9'd0, side_magnitude, {7{side_negative}}}
+                                      : {8'd0, moment_magnitude, {8{moment_negative}}};
+  assign div_divisor  = {9'd0, tilt_operands ? left : denominator};
 
   // CONTROL
 
@@ -238,16 +294,34 @@ module emr_position (
     if (!rst_n) begin
       state           <= IDLE;
       sample_count    <= '0;
+      absolute_valid  <= 1'b0;
       magnitude_valid <= 1'b0;
       scale_valid     <= 1'b0;
       weighted_valid  <= 1'b0;
       sum_valid       <= 1'b0;
+      sum_index       <= '0;
+      sum_left        <= 1'b0;
+      sum_right       <= 1'b0;
+      combine         <= 1'b0;
+      tilt_operands   <= 1'b0;
       done            <= 1'b0;
     end else begin
-      magnitude_valid <= sample_valid;
+      absolute_valid  <= sample_valid;
+      magnitude_valid <= absolute_valid;
       scale_valid     <= magnitude_valid;
       weighted_valid  <= scale_valid;
       sum_valid       <= weighted_valid;
+      if (weighted_valid) begin
+        sum_index <= weighted_index;
+      end
+      sum_left        <= weighted_valid & weighted_left;
+      sum_right       <= weighted_valid & weighted_right;
+      combine         <= (state == ACCUMULATE) & last_sum;
+      if (start) begin
+        tilt_operands <= 1'b0;
+      end else if (state == POSITION_START) begin
+        tilt_operands <= 1'b1;
+      end
       done            <= (state == FINISH);
       if (start) begin
         sample_count <= '0;
@@ -266,7 +340,11 @@ module emr_position (
           end
         end
         POSITION_START: begin
-          state <= zero_denominator ? TILT_START : POSITION_DIVIDE;
+          if (zero_denominator) begin
+            state <= TILT_START;
+          end else begin
+            state <= POSITION_DIVIDE;
+          end
         end
         POSITION_DIVIDE: begin
           if (div_done) begin
@@ -274,12 +352,19 @@ module emr_position (
           end
         end
         TILT_START: begin
-          state <= zero_side ? FINISH : TILT_DIVIDE;
+          if (zero_side) begin
+            state <= FINISH;
+          end else begin
+            state <= TILT_DIVIDE;
+          end
         end
         TILT_DIVIDE: begin
           if (div_done) begin
-            state <= FINISH;
+            state <= TILT_CORRECT;
           end
+        end
+        TILT_CORRECT: begin
+          state <= FINISH;
         end
         default: begin
           state <= IDLE;
@@ -290,11 +375,20 @@ module emr_position (
 
   // RESULTS
 
-  logic result_clk;
-  logic result_load;
+  logic        result_clk;
+  logic        result_load;
+  logic [15:0] quotient_term;
+  logic        quotient_carry;
+  logic        short;
+  logic [7:0]  tilt_magnitude;
 
   assign result_load = start | (state == POSITION_START) | (state == POSITION_DIVIDE & div_done)
-                       | (state == TILT_DIVIDE & div_done);
+                       | (state == TILT_DIVIDE & div_done) | (state == TILT_CORRECT);
+
+  // 256 center +/- (q + exact), the sign folded into the carry-in
+  assign quotient_term  = {6'd0, div_quotient} ^ {16{moment_negative}};
+  assign quotient_carry = moment_negative & ~div_exact_next;
+  assign tilt_magnitude = div_quotient[7:0] - {7'd0, short};
 
   emr_clock_gate u_result_gate (
     .clk         (clk),
@@ -307,14 +401,17 @@ module emr_position (
     if (!rst_n) begin
       position <= '0;
       tilt     <= '0;
+      short    <= 1'b0;
     end else if (start) begin
       tilt     <= '0;
     end else if (state == POSITION_START) begin
       position <= {2'd0, center, 8'd0};
     end else if (state == POSITION_DIVIDE) begin
-      position <= position + div_quotient[15:0];
+      position <= position + quotient_term + {15'd0, quotient_carry};
+    end else if (state == TILT_DIVIDE) begin
+      short    <= (div_remainder < side_magnitude);
     end else begin
-      tilt     <= div_quotient[7:0];
+      tilt     <= side_negative ? 8'd0 - tilt_magnitude : tilt_magnitude;
     end
   end
 

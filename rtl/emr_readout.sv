@@ -111,17 +111,19 @@ module emr_readout #(
     return difference[16] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // max(|a|, |b|) + min(|a|, |b|) / 2, with |-32768| = 32768
+  // max(|a|, |b|) + min(|a|, |b|) / 2, with |-32768| = 32768. Both sums are
+  // formed beside the comparison, so only one carry chain follows the
+  // absolute values.
   function automatic logic [15:0] magnitude(input logic [15:0] re, input logic [15:0] im);
     logic [15:0] abs_re;
     logic [15:0] abs_im;
-    logic [15:0] larger;
-    logic [15:0] smaller;
-    abs_re = re[15] ? 16'd0 - re : re;
-    abs_im = im[15] ? 16'd0 - im : im;
-    larger = (abs_re > abs_im) ? abs_re : abs_im;
-    smaller = (abs_re > abs_im) ? abs_im : abs_re;
-    return larger + (smaller >> 1);
+    logic [15:0] re_larger;
+    logic [15:0] im_larger;
+    abs_re    = re[15] ? 16'd0 - re : re;
+    abs_im    = im[15] ? 16'd0 - im : im;
+    re_larger = abs_re + {1'b0, abs_im[15:1]};
+    im_larger = abs_im + {1'b0, abs_re[15:1]};
+    return (abs_re > abs_im) ? re_larger : im_larger;
   endfunction
 
   // ROOT CLOCK GATE
@@ -277,10 +279,10 @@ module emr_readout #(
   logic        lane_mag_valid [2];
   logic        lane_peak_valid [2];
   logic        lane_peak_old [2];
-  logic [3:0]  lane_peak_channel [2];
-  logic [5:0]  lane_peak_coil [2];
-  logic        lane_peak_base_valid [2];
-  logic        lane_peak_error [2];
+  logic [3:0]  lane_last_channel [2];
+  logic [5:0]  lane_last_coil [2];
+  logic        lane_last_base_valid [2];
+  logic        lane_last_error [2];
 
   logic        lane_write [2];
   logic [7:0]  lane_address [2];
@@ -297,6 +299,7 @@ module emr_readout #(
 
     logic        round_valid;
     logic        round_old;
+    logic        round_write;
     logic [2:0]  round_bin;
     logic [3:0]  round_channel;
     logic [5:0]  round_coil;
@@ -319,9 +322,11 @@ module emr_readout #(
       if (!rst_n) begin
         round_valid <= 1'b0;
         round_old   <= 1'b0;
+        round_write <= 1'b0;
       end else begin
         round_valid <= readout_valid;
         round_old   <= entry_old | period_end;
+        round_write <= readout_valid & entry_bin[0] & ~entry_error;
       end
     end
 
@@ -358,6 +363,7 @@ module emr_readout #(
 
     logic        sub_valid;
     logic        sub_old;
+    logic        sub_write;     // odd bin of a valid window: the SB_S word is written
     logic [2:0]  sub_bin;
     logic [3:0]  sub_channel;
     logic [5:0]  sub_coil;
@@ -369,6 +375,7 @@ module emr_readout #(
     if (lane == 0) begin : g_direct
       assign sub_valid      = round_valid;
       assign sub_old        = round_old;
+      assign sub_write      = round_write;
       assign sub_bin        = round_bin;
       assign sub_channel    = round_channel;
       assign sub_coil       = round_coil;
@@ -383,9 +390,11 @@ module emr_readout #(
         if (!rst_n) begin
           sub_valid <= 1'b0;
           sub_old   <= 1'b0;
+          sub_write <= 1'b0;
         end else begin
           sub_valid <= round_valid;
           sub_old   <= round_old | period_end;
+          sub_write <= round_write;
         end
       end
 
@@ -424,10 +433,6 @@ module emr_readout #(
     logic        mag_valid;
     logic        mag_old;
     logic [2:0]  mag_bin;
-    logic [3:0]  mag_channel;
-    logic [5:0]  mag_coil;
-    logic        mag_base_valid;
-    logic        mag_error;
     logic [15:0] mag_re;
     logic [15:0] mag_im;
     logic [15:0] mag_raw;
@@ -459,27 +464,56 @@ module emr_readout #(
 
     always_ff @(posedge sub_clk or negedge rst_n) begin
       if (!rst_n) begin
-        mag_bin        <= '0;
-        mag_channel    <= '0;
-        mag_coil       <= '0;
-        mag_base_valid <= 1'b0;
-        mag_error      <= 1'b0;
-        mag_re         <= '0;
-        mag_im         <= '0;
-        mag_raw        <= '0;
+        mag_bin <= '0;
+        mag_re  <= '0;
+        mag_im  <= '0;
+        mag_raw <= '0;
       end else begin
-        mag_bin        <= sub_bin;
-        mag_channel    <= sub_channel;
-        mag_coil       <= sub_coil;
-        mag_base_valid <= sub_base_valid;
-        mag_error      <= sub_error;
-        mag_re         <= subtract_saturated(sub_re, baseline_re);
-        mag_im         <= subtract_saturated(sub_im, baseline_im);
-        mag_raw        <= magnitude(sub_re, sub_im);
+        mag_bin <= sub_bin;
+        mag_re  <= subtract_saturated(sub_re, baseline_re);
+        mag_im  <= subtract_saturated(sub_im, baseline_im);
+        mag_raw <= magnitude(sub_re, sub_im);
       end
     end
 
     assign lane_mag_valid[lane] = mag_valid;
+
+    // CHANNEL OF THE LAST BIN
+    // Taken as the channel's last bin passes this stage and read by the
+    // summary two cycles later, long before the next channel's last bin
+    // arrives, so the channel and coil need not travel further down.
+
+    logic [3:0]  last_channel;
+    logic [5:0]  last_coil;
+    logic        last_base_valid;
+    logic        last_error;
+    logic        last_clk;
+
+    emr_clock_gate u_last_gate (
+      .clk         (root_clk),
+      .enable      (sub_valid & (sub_bin == 3'(BINS - 1))),
+      .test_enable (scan_en),
+      .gclk        (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_channel    <= '0;
+        last_coil       <= '0;
+        last_base_valid <= 1'b0;
+        last_error      <= 1'b0;
+      end else begin
+        last_channel    <= sub_channel;
+        last_coil       <= sub_coil;
+        last_base_valid <= sub_base_valid;
+        last_error      <= sub_error;
+      end
+    end
+
+    assign lane_last_channel[lane]    = last_channel;
+    assign lane_last_coil[lane]       = last_coil;
+    assign lane_last_base_valid[lane] = last_base_valid;
+    assign lane_last_error[lane]      = last_error;
 
     // SPECTRUM WORD
     // The even bin waits here, and the word is written with the odd bin.
@@ -502,7 +536,7 @@ module emr_readout #(
       end
     end
 
-    assign lane_write[lane]   = sub_valid & sub_bin[0] & ~sub_error;
+    assign lane_write[lane]   = sub_write;
     assign lane_address[lane] = {sub_coil, 2'(sub_bin >> 1)};
     assign lane_data[lane]    = {sub_im, sub_re, spectrum_hold};
 
@@ -511,10 +545,6 @@ module emr_readout #(
     logic        peak_valid;
     logic        peak_old;
     logic [2:0]  peak_bin;
-    logic [3:0]  peak_channel;
-    logic [5:0]  peak_coil;
-    logic        peak_base_valid;
-    logic        peak_error;
     logic [15:0] peak_magnitude;
     logic [15:0] peak_raw;
     logic        mag_clk;
@@ -538,30 +568,18 @@ module emr_readout #(
 
     always_ff @(posedge mag_clk or negedge rst_n) begin
       if (!rst_n) begin
-        peak_bin        <= '0;
-        peak_channel    <= '0;
-        peak_coil       <= '0;
-        peak_base_valid <= 1'b0;
-        peak_error      <= 1'b0;
-        peak_magnitude  <= '0;
-        peak_raw        <= '0;
+        peak_bin       <= '0;
+        peak_magnitude <= '0;
+        peak_raw       <= '0;
       end else begin
-        peak_bin        <= mag_bin;
-        peak_channel    <= mag_channel;
-        peak_coil       <= mag_coil;
-        peak_base_valid <= mag_base_valid;
-        peak_error      <= mag_error;
-        peak_magnitude  <= magnitude(mag_re, mag_im);
-        peak_raw        <= mag_raw;
+        peak_bin       <= mag_bin;
+        peak_magnitude <= magnitude(mag_re, mag_im);
+        peak_raw       <= mag_raw;
       end
     end
 
-    assign lane_peak_valid[lane]      = peak_valid;
-    assign lane_peak_old[lane]        = peak_old;
-    assign lane_peak_channel[lane]    = peak_channel;
-    assign lane_peak_coil[lane]       = peak_coil;
-    assign lane_peak_base_valid[lane] = peak_base_valid;
-    assign lane_peak_error[lane]      = peak_error;
+    assign lane_peak_valid[lane] = peak_valid;
+    assign lane_peak_old[lane]   = peak_old;
 
     // PEAK SELECT
     // Bin 0 restarts the search, and a later bin wins only when strictly larger.
@@ -651,10 +669,10 @@ module emr_readout #(
       summary_raw        <= '0;
       summary_bin        <= '0;
     end else begin
-      summary_channel    <= summary_lane ? lane_peak_channel[1] : lane_peak_channel[0];
-      summary_coil       <= summary_lane ? lane_peak_coil[1] : lane_peak_coil[0];
-      summary_base_valid <= summary_lane ? lane_peak_base_valid[1] : lane_peak_base_valid[0];
-      summary_error      <= summary_lane ? lane_peak_error[1] : lane_peak_error[0];
+      summary_channel    <= summary_lane ? lane_last_channel[1] : lane_last_channel[0];
+      summary_coil       <= summary_lane ? lane_last_coil[1] : lane_last_coil[0];
+      summary_base_valid <= summary_lane ? lane_last_base_valid[1] : lane_last_base_valid[0];
+      summary_error      <= summary_lane ? lane_last_error[1] : lane_last_error[0];
       summary_magnitude  <= summary_lane ? final_magnitude[1] : final_magnitude[0];
       summary_raw        <= summary_lane ? final_raw[1] : final_raw[0];
       summary_bin        <= summary_lane ? final_bin[1] : final_bin[0];
@@ -685,8 +703,12 @@ module emr_readout #(
   // The first valid window of a frame clears the context in phase 0 of its
   // pass. The frame-end work of the previous frame has ended long before,
   // because a valid window is at least 128 periods after the last readout.
+  // The phase and window count are decoded a cycle early, since the clear
+  // reaches about 200 flops. The error flag is only valid from phase 0 for
+  // a window aborted in its first period, so it stays in the clear itself.
 
   logic        context_clear;
+  logic        clear_due;
   logic        context_clk;
   logic [2:0]  window_count;
   logic        pass_done;
@@ -694,7 +716,7 @@ module emr_readout #(
   logic        replace_x;
   logic        replace_y;
 
-  assign context_clear  = pass_period & (phase == 6'd0) & ~readout_error & (window_count == 3'd0);
+  assign context_clear  = clear_due & ~readout_error;
   assign pass_done      = summary_valid & (summary_channel == 4'd15);
   assign summary_axis_y = (summary_coil >= 6'd40);
   assign replace_x      = summary_counts & summary_base_valid & ~summary_axis_y
@@ -755,8 +777,10 @@ module emr_readout #(
     if (!rst_n) begin
       frame_end    <= 1'b0;
       window_count <= '0;
+      clear_due    <= 1'b0;
     end else begin
       frame_end <= pass_done & summary_last;
+      clear_due <= pass_start & (window_count == 3'd0);
       if (pass_done) begin
         window_count <= summary_last ? 3'd0 : window_count + {2'd0, ~summary_error};
       end

@@ -73,31 +73,31 @@ module emr_spectrum_store #(
   localparam int PAIRS = BINS / 2;
   localparam int QUEUE = 3;
 
-  // sat16(value - base >>> 4)
-  function automatic logic [15:0] correct(input logic [15:0] value, input logic [15:0] base);
-    logic [16:0] difference;
-    difference = {value[15], value} - 17'(signed'(base) >>> 4);
-    if (difference[16] == difference[15]) begin
-      return difference[15:0];
-    end
-    return difference[16] ? 16'h8000 : 16'h7fff;
+  // value - (base >>> 4); the tracker and position saturate it to 16 bits
+  function automatic logic [16:0] correct(input logic [15:0] value, input logic [15:0] base);
+    return {value[15], value} - 17'(signed'(base) >>> 4);
   endfunction
 
-  // sat16(B + trunc((16 S - B) / 64)) when tracking, sat16(16 S) when loading
-  function automatic logic [15:0] next_baseline(input logic [15:0] spectrum, input logic [15:0] base,
+  // First half of the baseline update, for one field: (16 S - B) >>> 6 with
+  // its round-up bit (trunc instead of floor when negative), or sat16(16 S)
+  // when loading.
+  function automatic logic [16:0] baseline_step(input logic [15:0] spectrum, input logic [15:0] base,
                                                 input logic load);
-    logic [20:0] step;
-    logic [16:0] sum;
-    logic        round_up;
+    logic [20:0] difference;
     if (load) begin
       if (spectrum[15:11] == 5'b00000 || spectrum[15:11] == 5'b11111) begin
-        return {spectrum[11:0], 4'd0};
+        return {spectrum[11:0], 4'd0, 1'b0};
       end
-      return spectrum[15] ? 16'h8000 : 16'h7fff;
+      return {spectrum[15] ? 16'h8000 : 16'h7fff, 1'b0};
     end
-    step = {spectrum[15], spectrum, 4'd0} - {{5{base[15]}}, base};
-    round_up = step[20] & (step[5:0] != 6'd0);
-    sum = {base[15], base} + {{2{step[20]}}, step[20:6]} + {16'd0, round_up};
+    difference = {spectrum[15], spectrum, 4'd0} - {{5{base[15]}}, base};
+    return {difference[20], difference[20:6], difference[20] & (difference[5:0] != 6'd0)};
+  endfunction
+
+  // Second half: sat16(B + step), with B taken as zero when loading
+  function automatic logic [15:0] baseline_sum(input logic [15:0] base, input logic [16:0] step);
+    logic [16:0] sum;
+    sum = {base[15], base} + {step[16], step[16:1]} + {16'd0, step[0]};
     if (sum[16] == sum[15]) begin
       return sum[15:0];
     end
@@ -150,6 +150,7 @@ module emr_spectrum_store #(
   logic [7:0] back_address;
   logic       back_write;
   logic [7:0] back_write_address;
+  logic       back_upper_read;   // the pass's second SB_S read, for the upper half
   logic [63:0] back_word;
   logic       store_read;
   logic [7:0] store_address;
@@ -169,7 +170,7 @@ module emr_spectrum_store #(
   logic        ack_seen;
   logic [31:0] byte_mask;
 
-  assign grant_spectrum = sb_request & ~sb_macro & ~axi_busy & ~spectrum_write & ~store_read;
+  assign grant_spectrum = sb_request & ~sb_macro & ~axi_busy & ~spectrum_write & ~store_read & ~back_upper_read;
   assign grant_baseline = sb_request & sb_macro & ~axi_busy & ~pass_busy & ~frame_busy & ~reload_pending;
   assign byte_mask      = {{8{sb_wstrb[3]}}, {8{sb_wstrb[2]}}, {8{sb_wstrb[1]}}, {8{sb_wstrb[0]}}};
 
@@ -200,20 +201,21 @@ module emr_spectrum_store #(
 
   // SB_S PORT
 
-  assign sbs_enable  = spectrum_write | store_read | (grant_spectrum & ~sb_write);
+  assign sbs_enable  = spectrum_write | store_read | back_upper_read | (grant_spectrum & ~sb_write);
   assign sbs_write   = spectrum_write;
-  assign sbs_address = spectrum_write ? spectrum_address : (store_read ? store_address : sb_address);
+  assign sbs_address = spectrum_write ? spectrum_address
+                                      : ((store_read | back_upper_read) ? store_address : sb_address);
   assign sbs_wdata   = spectrum_data;
   assign sbs_mask    = '1;
 
   // SB_B PORT
+  // Data and mask are chosen by the registered pass write alone, so no
+  // arbitration logic stands in front of those macro pins.
 
   always_comb begin
     sbb_enable  = 1'b1;
     sbb_write   = 1'b0;
     sbb_address = sb_address;
-    sbb_wdata   = {sb_wdata, sb_wdata};
-    sbb_mask    = sb_half ? {byte_mask, 32'd0} : {32'd0, byte_mask};
     if (baseline_read) begin
       sbb_address = baseline_address;
     end else if (store_read) begin
@@ -221,14 +223,15 @@ module emr_spectrum_store #(
     end else if (back_write) begin
       sbb_write   = 1'b1;
       sbb_address = back_write_address;
-      sbb_wdata   = back_word;
-      sbb_mask    = '1;
     end else if (grant_baseline) begin
       sbb_write   = sb_write;
     end else begin
       sbb_enable  = 1'b0;
     end
   end
+
+  assign sbb_wdata = back_write ? back_word : {sb_wdata, sb_wdata};
+  assign sbb_mask  = back_write ? '1 : (sb_half ? {byte_mask, 32'd0} : {32'd0, byte_mask});
 
   assign baseline_data = sbb_rdata;
 
@@ -423,16 +426,19 @@ module emr_spectrum_store #(
   logic        sample_valid;
   logic        sample_zero;
   logic        sample_tracker;
-  logic [15:0] sample_re;
-  logic [15:0] sample_im;
+  logic [16:0] sample_re;
+  logic [16:0] sample_im;
+  logic        tracker_div_load;
+  logic [34:0] tracker_div_divisor;
   logic        tracker_div_start;
-  logic [47:0] tracker_div_dividend;
-  logic [39:0] tracker_div_divisor;
+  logic [41:0] tracker_div_dividend;
   logic        position_div_start;
-  logic [47:0] position_div_dividend;
-  logic [39:0] position_div_divisor;
+  logic [41:0] position_div_dividend;
+  logic [34:0] position_div_divisor;
   logic        div_done;
-  logic [47:0] div_quotient;
+  logic [9:0]  div_quotient;
+  logic [25:0] div_remainder;
+  logic        div_exact_next;
 
   assign compute_enable = (front_state == TRACK_START) | (front_state == TRACK_READ) | (front_state == TRACK_WAIT)
                           | (front_state == AXIS_START) | (front_state == AXIS_READ) | (front_state == AXIS_WAIT)
@@ -448,23 +454,25 @@ module emr_spectrum_store #(
   emr_freq_tracker #(
     .BINS (BINS)
   ) u_tracker (
-    .clk          (compute_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (tracker_start),
-    .peak_bin     (peak_bin),
-    .press_zero   (press_zero),
-    .sample_valid (sample_valid & sample_tracker),
-    .sample_re    (sample_re),
-    .sample_im    (sample_im),
-    .div_start    (tracker_div_start),
-    .div_dividend (tracker_div_dividend),
-    .div_divisor  (tracker_div_divisor),
-    .div_done     (div_done),
-    .div_quotient (div_quotient),
-    .done         (tracker_done),
-    .frac         (tracker_frac),
-    .pressure     (tracker_pressure)
+    .clk              (compute_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .start            (tracker_start),
+    .peak_bin         (peak_bin),
+    .press_zero       (press_zero),
+    .sample_valid     (sample_valid & sample_tracker),
+    .sample_re        (sample_re),
+    .sample_im        (sample_im),
+    .div_load_divisor (tracker_div_load),
+    .div_divisor      (tracker_div_divisor),
+    .div_start        (tracker_div_start),
+    .div_dividend     (tracker_div_dividend),
+    .div_done         (div_done),
+    .div_quotient     (div_quotient),
+    .div_exact_next   (div_exact_next),
+    .done             (tracker_done),
+    .frac             (tracker_frac),
+    .pressure         (tracker_pressure)
   );
 
   logic        axis_y;
@@ -473,34 +481,53 @@ module emr_spectrum_store #(
   assign axis_center = axis_y ? y_center : x_center;
 
   emr_position u_position (
+    .clk            (compute_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .start          (position_start),
+    .center         (axis_center),
+    .sample_valid   (sample_valid & ~sample_tracker),
+    .sample_zero    (sample_zero),
+    .sample_re      (sample_re),
+    .sample_im      (sample_im),
+    .div_start      (position_div_start),
+    .div_dividend   (position_div_dividend),
+    .div_divisor    (position_div_divisor),
+    .div_done       (div_done),
+    .div_quotient   (div_quotient),
+    .div_remainder  (div_remainder),
+    .div_exact_next (div_exact_next),
+    .done           (position_done),
+    .position       (position_value),
+    .tilt           (tilt_value)
+  );
+
+  // The tracker has finished before the first axis starts, so a register
+  // set with the axis work chooses the divider operands.
+  logic axis_work;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axis_work <= 1'b0;
+    end else if (front_state == PRESENCE) begin
+      axis_work <= 1'b0;
+    end else if (front_state == AXIS_START) begin
+      axis_work <= 1'b1;
+    end
+  end
+
+  emr_divider u_divider (
     .clk          (compute_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .start        (position_start),
-    .center       (axis_center),
-    .sample_valid (sample_valid & ~sample_tracker),
-    .sample_zero  (sample_zero),
-    .sample_re    (sample_re),
-    .sample_im    (sample_im),
-    .div_start    (position_div_start),
-    .div_dividend (position_div_dividend),
-    .div_divisor  (position_div_divisor),
-    .div_done     (div_done),
-    .div_quotient (div_quotient),
-    .done         (position_done),
-    .position     (position_value),
-    .tilt         (tilt_value)
-  );
-
-  emr_divider u_divider (
-    .clk      (compute_clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (tracker_div_start | position_div_start),
-    .dividend (position_div_start ? position_div_dividend : tracker_div_dividend),
-    .divisor  (position_div_start ? position_div_divisor : tracker_div_divisor),
-    .done     (div_done),
-    .quotient (div_quotient)
+    .load_divisor (tracker_div_load | position_div_start),
+    .divisor      (axis_work ? position_div_divisor : tracker_div_divisor),
+    .start        (tracker_div_start | position_div_start),
+    .dividend     (axis_work ? position_div_dividend : tracker_div_dividend),
+    .done         (div_done),
+    .quotient     (div_quotient),
+    .remainder    (div_remainder),
+    .exact_next   (div_exact_next)
   );
 
   // FRONT READS
@@ -653,11 +680,19 @@ module emr_spectrum_store #(
           end
         end
         PRESENCE: begin
-          front_state <= (any_coil & (strongest_magnitude >= threshold)) ? TRACK_START : RECORD_A;
+          if (any_coil & (strongest_magnitude >= threshold)) begin
+            front_state <= TRACK_START;
+          end else begin
+            front_state <= RECORD_A;
+          end
         end
         TRACK_START: begin
           read_count  <= '0;
-          front_state <= edge_bin ? TRACK_WAIT : TRACK_READ;
+          if (edge_bin) begin
+            front_state <= TRACK_WAIT;
+          end else begin
+            front_state <= TRACK_READ;
+          end
         end
         TRACK_READ: begin
           read_count <= read_count + 2'd1;
@@ -690,7 +725,11 @@ module emr_spectrum_store #(
         AXIS_WAIT: begin
           if (position_done) begin
             axis_y      <= 1'b1;
-            front_state <= axis_y ? RECORD_A : AXIS_START;
+            if (axis_y) begin
+              front_state <= RECORD_A;
+            end else begin
+              front_state <= AXIS_START;
+            end
           end
         end
         RECORD_A: begin
@@ -763,136 +802,234 @@ module emr_spectrum_store #(
   end
 
   // BASELINE PASS
-  // Coils are visited in order. A word is chosen in an even cycle of the
-  // pass, read in the odd cycle after it and written back three cycles after
-  // the read, in an even one, so the two SB_B accesses of successive words
-  // never meet.
+  // Coils are visited in order, and a word of a visited coil is chosen in
+  // phase 0 of a three-cycle pass period. SB_B and SB_S are read in phase 1
+  // and SB_S again in phase 2, for the upper half, because an AXI read may
+  // replace the SB_S read data in the meantime. Each half of the word is
+  // updated in two cycles, two fields at a time, and the word is written
+  // back five cycles after its first read, in a phase 0, so no SB_B read of
+  // a later word meets it.
 
   logic [6:0]  back_coil;
   logic [1:0]  back_pair;
-  logic        back_phase;
+  logic [1:0]  back_phase;
   logic        back_present;
-  logic        coil_load;
+  logic        back_primed;
+  logic [5:0]  look_coil;
+  logic        look_visit;
+  logic        look_load;
   logic        coil_visit;
+  logic        coil_unloaded;
+  logic        coil_load;
   logic        word_load;
   logic        back_take;
-  logic        back_request_load;
+  logic        back_advance;
+  logic        back_request_load;   // load flag of the word being read
   logic        back_stepping;
   logic        back_last_pair;
-  logic        back_valid [2];
-  logic        back_load [2];
-  logic [7:0]  back_pipe_address [2];
-  logic        back_write_load;
+  logic        back_valid [4];      // 2 to 5 cycles after the choice
+  logic        back_write_load;     // load flag of the word being updated and written
   logic [5:0]  back_coil_index;
   logic        back_clk;
-  logic        back_pipe_clk;
-  logic        word_clk;
+  logic        back_request_clk;
+  logic        back_write_clk;
 
+  // The visit and load decisions of the next coil are looked up a cycle
+  // ahead, so the 64-way selects stay out of the coil stepping loop. The bits
+  // that they read do not change for coils that the pass has not reached.
+  assign look_visit      = frame_measured[look_coil]
+                           & ((base_valid[look_coil] & ~back_present)
+                              | (~base_valid[look_coil] & frame_qualify[look_coil]));
+  assign look_load       = ~base_valid[look_coil];
   assign back_coil_index = back_coil[5:0];
-  assign coil_visit      = frame_measured[back_coil_index]
-                           & ((base_valid[back_coil_index] & ~back_present)
-                              | (~base_valid[back_coil_index] & frame_qualify[back_coil_index]));
-  assign back_stepping   = back_active & ~back_coil[6];
+  assign back_stepping   = back_active & back_primed & ~back_coil[6];
   assign back_last_pair  = (back_pair == 2'(PAIRS - 1));
-  assign word_load       = (back_pair == 2'd0) ? ~base_valid[back_coil_index] : coil_load;
-  assign back_take       = back_stepping & ~back_phase & ((back_pair != 2'd0) | coil_visit);
+  assign word_load       = (back_pair == 2'd0) ? coil_unloaded : coil_load;
+  assign back_take       = back_stepping & (back_phase == 2'd0) & ((back_pair != 2'd0) | coil_visit);
+  assign back_advance    = back_stepping & (((back_pair == 2'd0) & ~coil_visit) | (back_take & back_last_pair));
+  assign back_upper_read = back_valid[0];
   assign back_load_write = back_write & back_write_load;
 
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       back_active <= 1'b0;
-      back_phase  <= 1'b0;
-      back_valid[0] <= 1'b0;
-      back_valid[1] <= 1'b0;
+      back_phase  <= '0;
+      for (int i = 0; i < 4; i++) begin
+        back_valid[i] <= 1'b0;
+      end
       back_write  <= 1'b0;
       back_read   <= 1'b0;
     end else begin
       if (back_start) begin
         back_active <= 1'b1;
-      end else if (back_coil[6] & ~back_read & ~back_valid[0] & ~back_valid[1] & ~back_write) begin
+      end else if (back_coil[6] & ~back_read & ~back_valid[0] & ~back_valid[1] & ~back_valid[2] & ~back_valid[3]
+                   & ~back_write) begin
         back_active <= 1'b0;
       end
-      back_phase    <= back_active & ~back_phase;
+      back_phase    <= (~back_active | (back_phase == 2'd2)) ? 2'd0 : back_phase + 2'd1;
       back_read     <= back_take;
       back_valid[0] <= back_read;
       back_valid[1] <= back_valid[0];
-      back_write    <= back_valid[1];
+      back_valid[2] <= back_valid[1];
+      back_valid[3] <= back_valid[2];
+      back_write    <= back_valid[3];
     end
   end
 
   emr_clock_gate u_back_gate (
     .clk         (root_clk),
-    .enable      (back_start | back_stepping),
+    .enable      (back_start | (back_active & ~back_coil[6])),
     .test_enable (scan_en),
     .gclk        (back_clk)
   );
 
+  // The first cycle after the start only looks up coil 0.
   always_ff @(posedge back_clk or negedge rst_n) begin
     if (!rst_n) begin
-      back_coil    <= '0;
-      back_pair    <= '0;
-      back_present <= 1'b0;
-      coil_load    <= 1'b0;
+      back_coil     <= '0;
+      back_pair     <= '0;
+      back_present  <= 1'b0;
+      back_primed   <= 1'b0;
+      look_coil     <= '0;
+      coil_visit    <= 1'b0;
+      coil_unloaded <= 1'b0;
+      coil_load     <= 1'b0;
     end else if (back_start) begin
-      back_coil    <= '0;
-      back_pair    <= '0;
-      back_present <= present;
-    end else if ((back_pair == 2'd0) & ~coil_visit) begin
-      back_coil    <= back_coil + 7'd1;
-    end else if (back_take) begin
-      coil_load    <= word_load;
-      back_pair    <= back_last_pair ? 2'd0 : back_pair + 2'd1;
-      if (back_last_pair) begin
-        back_coil  <= back_coil + 7'd1;
+      back_coil     <= '0;
+      back_pair     <= '0;
+      back_present  <= present;
+      back_primed   <= 1'b0;
+      look_coil     <= '0;
+    end else begin
+      back_primed <= 1'b1;
+      if (~back_primed | back_advance) begin
+        coil_visit    <= look_visit;
+        coil_unloaded <= look_load;
+        look_coil     <= look_coil + 6'd1;
+      end
+      if (back_advance) begin
+        back_coil <= back_coil + 7'd1;
+      end
+      if (back_take) begin
+        coil_load <= word_load;
+        back_pair <= back_last_pair ? 2'd0 : back_pair + 2'd1;
       end
     end
   end
 
-  emr_clock_gate u_back_pipe_gate (
+  // The read address and load flag hold for three cycles, then move to the
+  // write stage, which holds them until the word is written.
+
+  emr_clock_gate u_back_request_gate (
     .clk         (root_clk),
-    .enable      (back_take | back_read | back_valid[0] | back_valid[1]),
+    .enable      (back_take),
     .test_enable (scan_en),
-    .gclk        (back_pipe_clk)
+    .gclk        (back_request_clk)
   );
 
-  always_ff @(posedge back_pipe_clk or negedge rst_n) begin
+  always_ff @(posedge back_request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      back_address         <= '0;
-      back_request_load    <= 1'b0;
-      back_load[0]         <= 1'b0;
-      back_load[1]         <= 1'b0;
-      back_pipe_address[0] <= '0;
-      back_pipe_address[1] <= '0;
-      back_write_load      <= 1'b0;
-      back_write_address   <= '0;
+      back_address      <= '0;
+      back_request_load <= 1'b0;
     end else begin
-      back_address         <= {back_coil_index, back_pair};
-      back_request_load    <= word_load;
-      back_load[0]         <= back_request_load;
-      back_pipe_address[0] <= back_address;
-      back_load[1]         <= back_load[0];
-      back_pipe_address[1] <= back_pipe_address[0];
-      back_write_load      <= back_load[1];
-      back_write_address   <= back_pipe_address[1];
+      back_address      <= {back_coil_index, back_pair};
+      back_request_load <= word_load;
     end
   end
 
-  emr_clock_gate u_word_gate (
+  emr_clock_gate u_back_write_gate (
     .clk         (root_clk),
     .enable      (back_valid[1]),
     .test_enable (scan_en),
-    .gclk        (word_clk)
+    .gclk        (back_write_clk)
   );
 
-  always_ff @(posedge word_clk or negedge rst_n) begin
+  always_ff @(posedge back_write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      back_word <= '0;
+      back_write_address <= '0;
+      back_write_load    <= 1'b0;
     end else begin
-      for (int field = 0; field < 4; field++) begin
-        back_word[16*field +: 16] <= next_baseline(sbs_rdata[16*field +: 16], sbb_rdata[16*field +: 16],
-                                                   back_load[1]);
+      back_write_address <= back_address;
+      back_write_load    <= back_request_load;
+    end
+  end
+
+  // WORD UPDATE
+  // Lower half: step in back_valid[1], sum in back_valid[2]. Upper half: step
+  // in back_valid[2], from the second SB_S read, and sum in back_valid[3].
+
+  logic        step_upper;
+  logic        sum_upper;
+  logic [31:0] step_spectrum;
+  logic [31:0] step_base;
+  logic        step_load;
+  logic [33:0] back_step;
+  logic [31:0] sum_base;
+  logic [31:0] word_low;
+  logic [31:0] word_high;
+  logic        step_clk;
+  logic        word_low_clk;
+  logic        word_high_clk;
+
+  assign step_upper    = back_valid[2];
+  assign sum_upper     = back_valid[3];
+  assign step_spectrum = step_upper ? sbs_rdata[63:32] : sbs_rdata[31:0];
+  assign step_base     = step_upper ? sbb_rdata[63:32] : sbb_rdata[31:0];
+  assign step_load     = step_upper ? back_write_load : back_request_load;
+  assign sum_base      = back_write_load ? 32'd0 : (sum_upper ? sbb_rdata[63:32] : sbb_rdata[31:0]);
+
+  emr_clock_gate u_step_gate (
+    .clk         (root_clk),
+    .enable      (back_valid[1] | back_valid[2]),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_step <= '0;
+    end else begin
+      for (int field = 0; field < 2; field++) begin
+        back_step[17*field +: 17] <= baseline_step(step_spectrum[16*field +: 16], step_base[16*field +: 16],
+                                                   step_load);
       end
     end
   end
+
+  emr_clock_gate u_word_low_gate (
+    .clk         (root_clk),
+    .enable      (back_valid[2]),
+    .test_enable (scan_en),
+    .gclk        (word_low_clk)
+  );
+
+  emr_clock_gate u_word_high_gate (
+    .clk         (root_clk),
+    .enable      (back_valid[3]),
+    .test_enable (scan_en),
+    .gclk        (word_high_clk)
+  );
+
+  always_ff @(posedge word_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_low <= '0;
+    end else begin
+      for (int field = 0; field < 2; field++) begin
+        word_low[16*field +: 16] <= baseline_sum(sum_base[16*field +: 16], back_step[17*field +: 17]);
+      end
+    end
+  end
+
+  always_ff @(posedge word_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_high <= '0;
+    end else begin
+      for (int field = 0; field < 2; field++) begin
+        word_high[16*field +: 16] <= baseline_sum(sum_base[16*field +: 16], back_step[17*field +: 17]);
+      end
+    end
+  end
+
+  assign back_word = {word_high, word_low};
 
 endmodule

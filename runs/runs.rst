@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run of the flow, in order. Timing is setup at the slow corner (1.08 V,
+125 C) in ``func`` mode with 5% derates and the locked uncertainties. Through
+placement the clocks are ideal and the parasitics are placement estimates.
+Hold is at the fast corner after the clock tree, and at the slow corner with
+ideal clocks before it. "Cells" counts placed standard cells (repair buffers
+included). A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold WNS ns
+     - overflow
+     - DRC
+     - cells / area um2
+     - record
+   * - p01
+     - first full RTL (uncommitted)
+     - place
+     - -4.39 (test-control paths)
+     - -4934
+     - -0.64
+     - 0
+     - --
+     - 28,439 synthesized
+     -
+   * - p04
+     - before f6921c9 (uncommitted)
+     - place, ripple adders
+     - -3.89
+     - -685.2
+     - -0.64
+     - 0
+     - --
+     - 28,615 synthesized / 479,559
+     - ``p05_adders.rst``
+   * - p05
+     - same
+     - place, Kogge-Stone adders
+     - -2.94
+     - -435.3
+     - -0.64
+     - 0
+     - --
+     - 30,084 synthesized / 487,327
+     - ``p05_adders.rst``
+   * - p07
+     - 8ae87bc
+     - place
+     - -2.01
+     - -378.8
+     - -0.64
+     - 0
+     - --
+     - 30,139 synthesized / 487,319
+     - ``p08_abc_period.rst``
+   * - b01
+     - about 7f4203a (p07's database)
+     - route (global), stopped
+     - -6.00
+     - -2079.8
+     - -1.03
+     - 3, then 0
+     - --
+     - --
+     - ``b02_first_route.rst``
+   * - b02
+     - p07's database
+     - finish (GDS, views)
+     - -4.32 (extracted)
+     - -690.2
+     - -0.163
+     - 0
+     - 0 router
+     - 64.6% / 753,811
+     - ``b02_first_route.rst``
+   * - p08
+     - f9b1ecd
+     - place
+     - +0.11
+     - 0
+     - -0.63
+     - 0
+     - --
+     - 35,690 / 601,593
+     - ``p08_abc_period.rst``
+   * - p09
+     - 866d948
+     - place
+     - -0.51 (readout, being pipelined)
+     - -15.5
+     - -0.64
+     - 0
+     - --
+     - 28,639 synthesized
+     - ``p08_abc_period.rst``
