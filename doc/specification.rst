@@ -585,6 +585,25 @@ utilization gives a core of about 2.38 mm2, about 2010 x 1185 um at 1.7:1.
 The outline is fixed at RTL freeze from the frozen netlist. Macros are not
 rotated, and each row faces its pins to the logic that uses them.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 08bbbe5. Its synthesis (run r3 in ``runs/``) gives
+468,239 um2 of standard cells at BINS = 8, which with the macros and 53%
+starting utilization fixes the outline:
+
+==================  =======================================
+item                value
+==================  =======================================
+die                 1987.20 x 1190.70 um (2.366 mm2)
+core                1946.88 x 1145.34 um at (20.16, 22.68)
+core aspect ratio   1.70
+starting use        52.98% (cells and macros over the core)
+==================  =======================================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
 =========================  ===============================================  ===========  ===================
 row, south to north        macros, west to east                             orientation  pins face
 =========================  ===============================================  ===========  ===================
@@ -594,6 +613,9 @@ U                          DL1 on the west edge, SB_S on the east edge      R0  
 N, on the north core edge  RE1, IM1                                         R0           lane 1 channel
 =========================  ===============================================  ===========  ===================
 
+* The SB macros stand 20 um from the east core edge. Flush with it, their
+  corners left no routing track between the records corner and the clock and
+  scan pins at the south-east corner.
 * The middle channel holds the ingress at its west end between DL1 and DL0,
   the sequencer, twiddle table and differences in the centre, and the readout,
   spectrum store, tracker, position and records at its east end between SB_S

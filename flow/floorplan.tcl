@@ -198,8 +198,13 @@ proc west_x {} {
   return $::core_x0
 }
 
+# The SB macros keep a routing channel to the east core edge. Flush with the
+# edge, their corners left no track for the nets between the records corner
+# and the clock and scan pins at the south-east corner (run r3: 10 overflows).
+set east_channel 20.0
+
 proc east_x {role} {
-  return [expr {floor(($::core_x1 - [macro_width $role]) / $::site_width + 1e-9) * $::site_width}]
+  return [expr {floor(($::core_x1 - $::east_channel - [macro_width $role]) / $::site_width + 1e-9) * $::site_width}]
 }
 
 set pair_width [expr {[macro_width RE0] + 2 * $side_halo + [macro_width IM0]}]

@@ -170,9 +170,11 @@ if {[array size macro] == 8} {
       miss "macro $role is not on the west core edge"
     }
   }
+  # The SB macros keep a 20 um routing channel to the east core edge.
   foreach role {SB_B SB_S} {
-    if {$core_x1 - [edge $role east] > $site} {
-      miss "macro $role is not on the east core edge"
+    set gap [expr {$core_x1 - [edge $role east]}]
+    if {$gap < 20.0 - 0.01 || $gap > 20.0 + $site} {
+      miss [format "macro %s lies %.2f um from the east core edge, the plan gives 20 um" $role $gap]
     }
   }
   foreach {lower upper} {RE0 DL0 IM0 SB_B DL0 DL1 SB_B SB_S DL1 RE1 SB_S IM1} {
