@@ -26,9 +26,15 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl $(BACKEND
 	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
 	  $(FLOW_OUT)/reports/cts_timing.txt
 
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) $(SDC_FILE)
+# First routes, their extraction, and one round of repair on it.
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flow/routing.tcl flow/extract.tcl \
+  flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
-	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_summary.txt
+	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_first_summary.txt
+	$(call run_stage,route_extract,EXTRACT_INPUT=$(FLOW_OUT)/route_first.odb \
+	  EXTRACT_OUTPUT=$(FLOW_OUT)/route_first.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,route_eco,$(OPENROAD) flow/route_eco.tcl)
+	@cat $(FLOW_OUT)/reports/route_extracted_timing.txt $(FLOW_OUT)/reports/route_summary.txt
 
 # The final database, DEF, netlist, parasitics, GDS and layout picture.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/stream_gds.py flow/layout_picture.py \
@@ -87,7 +93,8 @@ selftest-clock-report: $(FLOW_OUT)/final.gds
 	  $(OPENROAD) scripts/selftest/late_sram_clock.tcl > $(SELFTEST)/late_sram_clock.log 2>&1
 	$(call expect_failure,clock_report,CHECK_INPUT=$(SELFTEST)/late_sram_clock.odb FLOW_OUT=$(SELFTEST) \
 	  $(OPENROAD) scripts/clock_report.tcl)
-	@grep "MISS" $(SELFTEST)/reports/clock_report.txt
+	@grep "trails its read data registers" $(SELFTEST)/reports/clock_report.txt \
+	  || { echo "selftest: clock_report missed the late SRAM clock"; exit 1; }
 	@echo "selftest: clock_report rejects an SRAM clock that trails its read data registers"
 
 selftest-hold-buffers: $(FLOW_OUT)/final.gds

@@ -8,43 +8,15 @@ read_constraints flow
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+# The pin that drives a net, a cell's output or a port, and where it is.
+proc net_source {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [list [pin_name $driver] {*}[pin_xy $driver]]
   }
-  return NULL
-}
-
-# A new buffer takes over every load of a net. insert_buffer leaves the
-# parasitics estimate inconsistent on this build (EST-0104), so the buffer is
-# made in the database.
-proc buffer_net {net master name x y} {
-  set block [ord::get_db_block]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  return $output
+  set bterm [lindex [$net getBTerms] 0]
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list [$bterm getName] $x $y]
 }
 
 # SRAM CLOCK PINS
@@ -73,15 +45,6 @@ if {![dict size $sram_taps]} {
 # ROOT CLOCK GATES
 # Each unit's root gate sits at the clock entry in the south-east corner, so
 # that the free-running trunk stays short and each gated branch starts there.
-proc clock_entry {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} {
-    fail "port $port has no pin shape"
-  }
-  return [list $x $y]
-}
-
 set root_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -107,15 +70,16 @@ detailed_placement
 
 # TREES
 # IHP's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold
-# at most 8 sinks and buffers stand at most 100 um apart.
+# at most 8 sinks. Buffers 250 um apart gave 0.4 ns less insertion delay than
+# 100 um, with a fifth fewer tree cells.
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 250 \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
@@ -212,10 +176,9 @@ dict for {key pins} $sram_taps {
   set register_arrival [mean [lmap register $registers {arrival "[$register getName]/CLK" slow}]]
   set ranked {}
   foreach candidate $candidates {
-    set driver [driver_of $candidate]
-    lassign [pin_xy $driver] x y
+    lassign [net_source $candidate] source_pin x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set estimate [expr {[arrival [pin_name $driver] slow] + 0.15 + 0.0004 * $distance / $dbu}]
+    set estimate [expr {[arrival $source_pin slow] + 0.15 + 0.0004 * $distance / $dbu}]
     lappend ranked [list [expr {abs($register_arrival - $estimate - $target_lead)}] $candidate]
   }
   set best {}
@@ -253,31 +216,8 @@ puts [read [open $reports/cts_sram_taps.txt]]
 
 # BALANCE BETWEEN THE TREES
 # The paths between core_clk and axi_clk are timed as synchronous, so the
-# registers at both ends of them must see the same clock arrival. The earlier
-# tree gets buffers at its root until the means differ by less than one.
-proc root_net {port} {
-  return [[[ord::get_db_block] findBTerm $port] getNet]
-}
-
-lassign [tree_means slow] core_mean axi_mean core_count axi_count
-set handle [open $reports/cts_balance.txt w]
-puts $handle [format "before: core_clk %.3f ns (%d registers), axi_clk %.3f ns (%d registers)" \
-  $core_mean $core_count $axi_mean $axi_count]
-set step 0
-set stage_delay 0.1
-while {abs($core_mean - $axi_mean) > $stage_delay / 2 && $step < 24} {
-  set port [expr {$core_mean > $axi_mean ? "axi_clk" : "core_clk"}]
-  lassign [clock_entry $port] x y
-  buffer_net [root_net $port] sg13g2_buf_4 ${port}_balance_$step $x [expr {[$core yMin] + round(2 * $dbu)}]
-  estimate_parasitics -placement
-  set before [expr {$core_mean - $axi_mean}]
-  lassign [tree_means slow] core_mean axi_mean
-  set stage_delay [expr {max(0.04, abs($before - ($core_mean - $axi_mean)))}]
-  incr step
-}
-puts $handle [format "after:  core_clk %.3f ns, axi_clk %.3f ns, %d buffers at the root" $core_mean $axi_mean $step]
-close $handle
-puts [read [open $reports/cts_balance.txt]]
+# registers at both ends of them must see the same clock arrival.
+balance_trees $reports/cts_balance.txt {estimate_parasitics -placement}
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets now count from the registers' mean clock arrival.
@@ -287,12 +227,13 @@ estimate_parasitics -placement
 timing_summary cts_tree
 
 # REPAIR
-# Setup first, then hold at the fast corner. Hold repair is expected to put
-# about one delay cell on each driven SRAM input.
+# Setup first, then hold, which also covers the shift paths (scan_en is
+# free in the flow mode) and the SRAM inputs, whose hold time the early SRAM
+# clock only partly covers.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
 set cells_hold [llength [$block getInsts]]
 puts "repair: [expr {$cells_setup - $cells_before}] cells for setup, [expr {$cells_hold - $cells_setup}] for hold"
 

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/routing.tcl
 
 load_corners $flow_out/cts.odb
 set_parasitics_model
@@ -7,47 +9,6 @@ set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-set diode sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Global routing runs with its log captured, so that its overflow can be read
-# and a congested result stops the stage.
-proc routed_globally {stage args} {
-  global reports
-  utl::redirectStringBegin
-  set failed [catch {global_route {*}$args} message]
-  set log [utl::redirectStringEnd]
-  puts -nonewline $log
-  set handle [open $reports/${stage}_global_route.txt w]
-  puts -nonewline $handle $log
-  close $handle
-  if {$failed} {
-    save_stage ${stage}_failed
-    fail "global routing at $stage: $message"
-  }
-  set overflow 0
-  foreach line [split $log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow} {
-    save_stage ${stage}_failed
-    fail "global routing at $stage left an overflow of $overflow"
-  }
-}
-
-proc legalize {stage} {
-  global reports
-  detailed_placement
-  utl::redirectStringBegin
-  set failed [catch {check_placement -verbose -report_file_name $reports/${stage}_check_placement.rpt} message]
-  puts -nonewline [utl::redirectStringEnd]
-  if {$failed} {
-    fail "check_placement at $stage: $message"
-  }
-}
 
 # PORT DIODES
 # The block's abstract carries no antenna figures, so the chip top cannot
@@ -75,30 +36,48 @@ global_connect
 legalize route_port_diodes
 puts "port diodes: $port_diodes"
 
-# LAYERS
-# Metal2 is kept mostly for pin access beside the cells, which shortens
-# detailed routing on this kit at this size. Signals route on Metal2 to
-# Metal5 globally, and the detailed router may add Metal1 pin access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
 # GLOBAL ROUTE
+set_layer_adjustments
 pin_access
 routed_globally route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary route_global
 
+# BALANCE ON GLOBAL ROUTES
+# The trees were balanced on placement estimates, which read the long
+# core_clk trunk slower than its routes do, so the balance is set again.
+global_route -start_incremental
+balance_trees $reports/route_balance.txt {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+legalize route_balance
+routed_globally route_balance -end_incremental -congestion_report_file $reports/route_congestion_balance.rpt
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTES
+# Cells made in the database must come after the incremental start, or the
+# router's callbacks meet nets that it does not know (a crash in
+# addDirtyNet while legalizing).
 repair_design -match_cell_footprint
 global_route -start_incremental
+buffer_weak_drivers route_global
 legalize route_design
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+# Sizing keeps each cell's footprint, or the router's pin access no longer
+# knows the resized cells (DRT-9419). Setup is repaired here only when it is
+# nearly met: on a far-missed clock this repair runs for tens of minutes and
+# gains little, and the miss is the logic's to fix.
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+if {$setup_wns > -1.0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+} else {
+  puts [format "setup repair at global route skipped: worst setup slack %.3f ns" $setup_wns]
+}
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
 global_route -start_incremental
 legalize route_timing
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
@@ -127,43 +106,8 @@ if {$failed} {
 global_connect
 
 # DETAILED ROUTE
-set route_args [list -output_drc $reports/route_drc.rpt -output_maze $flow_out/route_maze.log \
-  -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-
-# ANTENNAS ON DETAILED ROUTES
-# A net that still breaks the rule gets a diode in a gap that the fill gives
-# up, and the router then mends the touched nets.
-set round 0
-while {$round < 3} {
-  utl::redirectStringBegin
-  check_antennas -report_file $reports/route_antennas_$round.rpt
-  set log [utl::redirectStringEnd]
-  puts -nonewline $log
-  if {![regexp {Found (\d+) net violations} $log -> nets] || $nets == 0} break
-  remove_fillers
-  repair_antennas $diode -iterations 1 -ratio_margin 30
-  legalize route_antennas_$round
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_args
-  incr round
-}
+set antenna_rounds [route_in_detail route]
 
 # CHECKS
-set violations [drt::detailed_route_num_drvs]
-utl::redirectStringBegin
-check_antennas -report_file $reports/route_antennas.rpt
-set antenna_log [utl::redirectStringEnd]
-puts -nonewline $antenna_log
-if {![design_is_routed]} {
-  fail "the design has unrouted nets"
-}
-set handle [open $reports/route_summary.txt w]
-puts $handle "router violations $violations"
-puts $handle "antenna rounds after detailed routing $round"
-puts $handle [string trim $antenna_log]
-close $handle
-puts [read [open $reports/route_summary.txt]]
-
-save_stage route
+routing_summary route_first "antenna rounds after detailed routing $antenna_rounds"
+save_stage route_first

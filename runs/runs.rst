@@ -101,3 +101,23 @@ included). A record of each run that decided something is beside this table.
      - --
      - 28,639 synthesized
      - ``p08_abc_period.rst``
+   * - r3
+     - 08bbbe5 (frozen)
+     - route (global), stopped
+     - -0.21 after the tree
+     - --
+     - -0.082 after the tree
+     - 10
+     - --
+     - 34,914 / 595,433
+     - ``r4_frozen_rtl.rst``
+   * - r4
+     - 74e77e5 (frozen RTL)
+     - route (detailed)
+     - -2.64 at global routing
+     - -109.5
+     - -0.105
+     - 0
+     - 0 router
+     - 34,940 / 596,627
+     - ``r4_frozen_rtl.rst``

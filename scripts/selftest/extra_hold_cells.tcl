@@ -1,7 +1,8 @@
-# Two more delay cells in front of every driven SRAM input, twice the budget.
 read_db $::env(CHECK_INPUT)
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# Two more delay cells in front of every driven SRAM input, twice the budget.
 set index 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue

@@ -1,10 +1,11 @@
-# Eight delay cells in front of the first SRAM's clock pins make it trail its
-# read data registers.
 read_db $::env(CHECK_INPUT)
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# Eight delay cells in front of the first state SRAM's clock pins make it
+# trail its read data registers.
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] isBlock] && [$macro findITerm A_CLK] ne "NULL"} break
+  if {[[$macro getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} break
 }
 set net [[$macro findITerm A_CLK] getNet]
 set pins {}

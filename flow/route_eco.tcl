@@ -1,0 +1,91 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/routing.tcl
+
+# REPAIR ON EXTRACTED PARASITICS
+# The global routes' estimate reads long nets, most of all those on Metal5
+# over the SRAMs, far lighter than extraction does, and leaves slew, hold and
+# tree balance misses. One round of repair on the first routes' extracted
+# parasitics mends them, and the router then routes the touched nets again.
+# It runs in a session of its own: after global-route estimates in the same
+# session, repair on read parasitics stops with EST-0104.
+load_corners $flow_out/route_first.odb
+set_parasitics_model
+set ::clock_tree_built 1
+read_constraints flow
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_layer_adjustments
+
+# EXTRACTED PARASITICS
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_out/route_first.spef
+}
+timing_summary route_extracted
+
+# REPAIR
+# Cells and pins are noted first, so that the nets to route again can be
+# found afterwards.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+remove_fillers
+global_route -start_incremental
+balance_trees $reports/route_extracted_balance.txt {}
+tune_sram_leads $reports/route_extracted_leads.txt {}
+repair_design -match_cell_footprint
+
+# Liberty allows 2.5 ns of slew at the slow corner, far more than a timed
+# path can spend, so the strong buffers go on every net slower than 0.75 ns.
+set_max_transition 0.75 [current_design]
+buffer_weak_drivers route_extracted
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+if {$setup_wns > -1.0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+}
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
+legalize route_extracted
+
+# Every net of a new, resized or moved cell, and every net whose pins
+# changed, loses its wires, so that the router draws it again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair on extracted parasitics: [dict size $touched] nets to route again"
+routed_globally route_extracted -end_incremental -congestion_report_file $reports/route_congestion_extracted.rpt
+filler_placement $fill_cells
+global_connect
+set antenna_rounds [route_in_detail route_extracted]
+
+# CHECKS
+routing_summary route "antenna rounds after detailed routing $antenna_rounds" \
+  "nets routed again after the repair on extracted parasitics [dict size $touched]"
+save_stage route
