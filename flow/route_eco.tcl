@@ -41,10 +41,6 @@ global_route -start_incremental
 balance_trees $reports/route_extracted_balance.txt {}
 tune_sram_leads $reports/route_extracted_leads.txt {}
 repair_design -match_cell_footprint
-
-# Liberty allows 2.5 ns of slew at the slow corner, far more than a timed
-# path can spend, so the strong buffers go on every net slower than 0.75 ns.
-set_max_transition 0.75 [current_design]
 buffer_weak_drivers route_extracted
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 if {$setup_wns > -1.0} {

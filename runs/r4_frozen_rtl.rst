@@ -40,12 +40,24 @@ ended with no violation after two antenna rounds.
 What failed or went unchecked
 -----------------------------
 
-* The committed route script crashed twice in ``detailed_placement`` inside
+* An intermediate route script crashed twice in ``detailed_placement`` inside
   an incremental global route, right after its weak-driver buffering step
-  (``grt::GlobalRouter::addDirtyNet``, signal 11). r4 was routed from a copy
-  of the script without that step and without the antenna repair at global
-  routing (antennas were repaired after detailed routing instead).
-* The 2.3 ns lost between the tree and global routing has not been traced to
-  its paths yet. The next step is to read them on the extracted r4 database
-  before any change.
+  (``grt::GlobalRouter::addDirtyNet``, signal 11), because it made the buffers
+  before ``global_route -start_incremental``. r4 was routed from a copy
+  without that step and without antenna repair at global routing (antennas
+  were repaired after detailed routing instead). The committed script makes
+  the buffers inside the incremental session.
+
+T4 repeated the route from r4's tree database with the committed scripts:
+no overflow, no router violation, no antenna net. The first extraction read
+-5.22 ns, and the repair round on extracted parasitics (strong buffers beside
+the drivers of nets over slew or load, hold repair, touched nets routed
+again) brought it to -2.34 ns, TNS -163.2 ns, with hold +0.017 ns at the fast
+corner. The worst path is a ``nor2_2`` driving 0.28 pF with 1.8 ns of slew,
+inside Liberty's 2.5 ns limit, on a net that detours around an SRAM row. A
+0.75 ns slew target fixed 781 nets but left 5,103 to reroute, and incremental
+global routing had not finished after 20 minutes, so it was taken out again.
+* The loss after the tree comes from long nets that detour around the SRAM
+  rows, and from middle-channel cells placed in the lane channels. The next
+  step is placement regions for the channels, not end-of-flow repair.
 * r4 has had no ``signoff run``; the last full run is b02's.

@@ -121,3 +121,13 @@ included). A record of each run that decided something is beside this table.
      - 0 router
      - 34,940 / 596,627
      - ``r4_frozen_rtl.rst``
+   * - T4
+     - 74e77e5 (frozen RTL)
+     - route, extracted repair round
+     - -2.34
+     - -163.2
+     - +0.017
+     - 0
+     - 0 router
+     - --
+     - ``r4_frozen_rtl.rst``

@@ -23,7 +23,7 @@ freeze). The picture is r4's placement.
 | bins per channel | 6 to 8 | 8 | bench `workload` |
 | bin updates per sample period | 16 x BINS = 128 | 128 | bench `workload` |
 | latency, last sample to last channel record | at most 144 cycles | 136 | bench `workload` |
-| core_clk setup, slow corner | met at 6.944 ns | 0.000 ns placed (ideal clocks), -0.344 after the tree, -2.64 at global routing | r4 |
+| core_clk setup, slow corner | met at 6.944 ns | 0.000 ns placed (ideal clocks), -0.344 after the tree, -2.64 at global routing, -2.34 after the extracted repair round | r4, T4 |
 | hold, fast corner | met | +0.013 ns after the tree, -0.105 at global routing | r4 |
 | detailed routing | no violation | 0 router violations, 0 antenna violations | r4 |
 | DRC and LVS (kit decks) | clean | pass | b02 |
@@ -57,10 +57,14 @@ Open (each stands in `signoff/pending`):
   against 8) and the 150 ps clock slew at the typical corner (b02).
 - Coarse search power on the final netlist: the clock trunk above the root
   gates is built from `sg13g2_buf_16` and runs at full rate.
-- r4's route stage was run from a copy of `flow/route.tcl` without the
-  weak-driver buffering step, whose legalization inside an incremental global
-  route crashed OpenROAD (`grt::GlobalRouter::addDirtyNet`); the committed
-  script still has that step, so `make finish` does not yet rebuild r4.
+- r4's route stage was run from an intermediate copy of `flow/route.tcl`
+  that crashed OpenROAD (`grt::GlobalRouter::addDirtyNet`), because it made
+  buffers before `global_route -start_incremental`. The committed script
+  makes them inside the incremental session; it routed a copy of r4's tree
+  database (T4) with no overflow and no router violation, and after the
+  extracted repair round setup reads -2.34 ns. Long nets that detour around
+  the SRAM rows load their drivers three to four times the estimate, so the
+  next step is placement (channel regions for the middle-channel units).
 - No full `signoff run` of the frozen RTL's layout yet, so `rtl`, `record`
   and the layout checks stand on b02.
 - Mutant survivors that still want better tests: the divider's busy term, a
