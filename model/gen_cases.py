@@ -83,7 +83,7 @@ class Case:
         self.strobes = list(range(first_strobe, end + PERIOD * 140, PERIOD))
         self.ops = []
         self.resets = [(1, 21, 3, 0)]
-        self.ready = []
+        self.ready = []                 # (cycle, mode), or (cycle, mode, bins) for one BINS value alone
         self.axi_ready = []
         self.scenes = {}
         self.default_scene = Scene()
@@ -163,7 +163,7 @@ class Case:
         run.strobes = list(self.strobes)
         run.ops = copy.deepcopy(self.ops)
         run.resets = list(self.resets)
-        run.ready = [(c, m) for c, m in self.ready]
+        run.ready = [(entry[0], entry[1]) for entry in self.ready if entry[2:] in ((), (bins,))]
         return run
 
     def samples(self, seq):
@@ -195,9 +195,10 @@ class Case:
                     ["%08x%048x" % (s, sample_word(table[s])) for s in self.strobes])
         write_lines(os.path.join(folder, "resets.hex"),
                     ["%08x%08x%02x%02x%04x" % (a, r - a, kind, 0, offset) for a, r, kind, offset in self.resets])
-        ready = [(c, 0, m) for c, m in self.ready] + [(c, 1, m) for c, m in self.axi_ready]
+        ready = [(entry[0], 0, entry[1], (entry[2:] or (0,))[0]) for entry in self.ready]
+        ready += [(c, 1, m, 0) for c, m in self.axi_ready]
         write_lines(os.path.join(folder, "ready.hex"),
-                    ["%08x%02x%02x0000" % entry for entry in sorted(ready)])
+                    ["%08x%02x%02x%02x00" % entry for entry in sorted(ready)])
         summary = []
         for bins in (8, 6):
             run = self.make_run(bins)
@@ -471,9 +472,27 @@ def edges():
     case.scenes[9] = Scene(seed=9, **quiet)
     case.scenes[10] = Scene(seed=10, extra=middle_bin, **quiet)
     case.scenes[11] = Scene(seed=11, **quiet)
-    case.end = windows[11].end + 2800
+
+    # A silent window after a reload, in which the baselines written to coils 10 and 8 alone set the corrected
+    # values. The tracker and position numerators are then negative and divide exactly (frac -10, position
+    # 256 x 10 - 46), which is the case that the remainder check of the divider decides.
+    centre = 10
+    case.queue([("w", "MODE", mode_word(3)), ("w", "COIL_LIST0", select_for(centre - 3, 0))],
+               start=windows[10].start + PERIOD * 10)
+    case.apply(case.period_of(windows[10].start) + 20)
+    windows = windows_of(case)
+    bases = {centre: {1: 800, 2: 1864, 3: 880}, centre - 2: {2: 368}}
+    writes = [("w", "COMMAND", 1)]
+    for coil, fields in bases.items():
+        for pair in range(4):
+            for half in (0, 1):
+                value = to_unsigned(-16 * fields.get(2 * pair + half, 0), 16)
+                writes.append(("w", sb_address(SB_B_BASE, coil, pair, half), value))
+    case.queue(writes, start=windows[11].end + 1800)
+    case.scenes[12] = Scene(background=0, noise=0, seed=12)
+    case.end = windows[12].end + 2800
     case.strobes = [s for s in case.strobes if s < case.end + PERIOD * 140]
-    register_reads(case, windows[11].end + 1800, case.end)
+    register_reads(case, windows[12].end + 1800, case.end)
     return case
 
 
@@ -524,7 +543,7 @@ def commit():
 
 
 def backpressure():
-    count = 8
+    count = 14
     case = Case("backpressure", 201 + PERIOD * (12 + WINDOW * count) + 2400, flags=FLAG_GARBAGE | FLAG_COUNT)
     setup(case, [("IRQ_ENABLE", 0x4), ("MODE", mode_word(3, frame_length=2)), ("SLOT_TIMING", 0),
                  ("COIL_LIST0", select_for(5, 2)), ("COIL_LIST1", select_for(7, 6))])
@@ -535,6 +554,14 @@ def backpressure():
     case.ready = [(windows[0].start, READY_TOGGLE), (windows[2].start, READY_RANDOM),
                   (windows[4].start + PERIOD * 60, READY_LOW), (windows[6].start + PERIOD * 60, READY_RANDOM),
                   (windows[7].start, READY_HIGH)]
+
+    # two frames end while the MCU holds off, so the second frame's records replace the first's unsent ones
+    case.ready += [(windows[8].start + PERIOD * 60, READY_LOW), (windows[11].end + 1800, READY_HIGH)]
+
+    # Ready rises with the old channel 8 at the head, in the cycle in which the next window's channel 8 arrives
+    # (lane 1 writes it in phase BINS + 6 of the readout period). The old record must leave as it was.
+    case.ready.append((windows[12].start + PERIOD * 60, READY_LOW))
+    case.ready += [(windows[13].end + PERIOD + bins + 6, READY_HIGH, bins) for bins in (8, 6)]
     case.axi_ready = [(windows[0].start, READY_TOGGLE), (windows[3].start, READY_RANDOM)]
     for w in windows[:6]:
         reads = register_reads(case, w.end + 1800, w.end + 1800 + 13 * 60)

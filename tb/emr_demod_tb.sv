@@ -349,10 +349,16 @@ module emr_demod_tb;
 
     // ready patterns
     while (ready_index < n_ready && ready_lines[ready_index][63:32] <= cyc) begin
-      if (ready_lines[ready_index][31:24] == 0)
-        mcu_mode = 32'(ready_lines[ready_index][23:16]);
-      else
-        axi_mode = 32'(ready_lines[ready_index][23:16]);
+      int only_bins;
+      only_bins = 32'(ready_lines[ready_index][15:8]);
+      if (only_bins != 0 && !bins_loaded)
+        fail("a ready change for one BINS value comes before the ID read");
+      else if (only_bins == 0 || only_bins == bin_count) begin
+        if (ready_lines[ready_index][31:24] == 0)
+          mcu_mode = 32'(ready_lines[ready_index][23:16]);
+        else
+          axi_mode = 32'(ready_lines[ready_index][23:16]);
+      end
       ready_index++;
     end
     mcu_lfsr = lfsr_next(mcu_lfsr);
