@@ -47,11 +47,11 @@ $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v flow/floorplan.tcl $(SETUP) $(SDC
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb flow/pdn.tcl $(SETUP)
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(SETUP) $(SDC_FILE)
+$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/fanout.tcl $(SETUP) $(SDC_FILE)
 	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
 	@cat $(FLOW_OUT)/reports/scan_chains.txt
 
-$(FLOW_OUT)/place.odb: $(FLOW_OUT)/global_place.odb flow/place.tcl $(SETUP) $(SDC_FILE)
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/global_place.odb flow/place.tcl flow/fanout.tcl flow/clocks.tcl $(SETUP) $(SDC_FILE)
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	@cat $(FLOW_OUT)/reports/place_timing.txt
 
@@ -125,5 +125,5 @@ handoff: finish views
 signoff: handoff
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
 	$(MAKE) backend-checks
-	$(MAKE) project-checks
+	$(MAKE) project-checks NETLIST=$(FLOW_OUT)/final.v
 	@grep -E "^SIGNOFF" build/signoff/emr_demod/report.txt 2>/dev/null || true

@@ -167,3 +167,40 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
        0.1 ns, and the SDC adds it to the uncertainty of the paths between
        the clocks.
      - setup and hold in ``func`` at both corners
+
+Surviving mutants
+-----------------
+
+The sign-off draw (default seed) catches 30 of 30 mutants over all modules
+and 16 of 20 in control logic with the twelve bench runs. The ``backpressure``
+run catches an inverted clock on channel 8's summary gate and a stuck
+``frame_unsent_kept``, and ``edges`` catches an inverted divider remainder
+bit with a window whose numerators divide exactly. We traced the four that
+survive and found no input sequence that changes an output, so they stay
+listed rather than tested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output can differ
+   * - ``rtl/emr_position.sv:385``, ``state == POSITION_DIVIDE`` stuck at 1
+       in ``result_load``
+     - The extra load happens only when the shared divider finishes a
+       tracker division while the position unit is idle. It overwrites the
+       tilt register, which the next position start clears before it is
+       read.
+   * - ``rtl/emr_readout.sv:389``, ``sub_valid`` of lane 1 never reset
+     - The flop feeds the readout's own clock-gate enable. It can be high only
+       in the first cycle of a reset, and the next edge reloads it from a
+       stage that reset already holds at 0.
+   * - ``rtl/emr_spectrum_store.sv:123``, ``reload_pending`` stuck at 1 in
+       ``root_enable``
+     - The store's root gate stays open. Every register behind it either
+       holds its value or reloads one that no macro pin or output reads, and
+       the sub-gates keep their own enables, so only power changes.
+   * - ``rtl/emr_dft_lane.sv:161``, lane 1 ``issue_entry[1]`` inverted
+     - Entries swap RAM addresses within each group of four. The update and
+       the readout use the same swap, the twiddle and difference follow the
+       slot, and the readout takes bin numbers from lane 0. The state RAMs
+       cannot be read over AXI.

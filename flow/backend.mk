@@ -21,7 +21,7 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place.odb flow/scan.tcl $(BACKEND_TCL) $(SDC_F
 	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
 	@cat $(FLOW_OUT)/reports/scan.txt
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl flow/fanout.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
 	  $(FLOW_OUT)/reports/cts_timing.txt

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/fanout.tcl
 
 load_corners $flow_out/scan.odb
 set_parasitics_model
@@ -70,16 +71,20 @@ detailed_placement
 
 # TREES
 # IHP's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold
-# at most 8 sinks. Buffers 250 um apart gave 0.4 ns less insertion delay than
-# 100 um, with a fifth fewer tree cells.
+# at most 8 sinks, and a net that still drives more after the tree is split
+# below by location. Buffers 250 um apart gave 0.4 ns less insertion delay
+# than 100 um, with a fifth fewer tree cells, but left root buffers driving
+# 32 pins; 200 um is kept. The strongest buffer is buf_8: the buf_16 trunk
+# of the earlier runs ran at full rate above the root gates and took 2.7 mW
+# (R6 in the design review).
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 \
+  -distance_between_buffers 200 \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
@@ -214,10 +219,16 @@ dict for {key pins} $sram_taps {
 close $handle
 puts [read [open $reports/cts_sram_taps.txt]]
 
+# FANOUT
+file delete $reports/cts_clock_split.txt
+split_clock_fanout $reports/cts_clock_split.txt
+estimate_parasitics -placement
+
 # BALANCE BETWEEN THE TREES
 # The paths between core_clk and axi_clk are timed as synchronous, so the
 # registers at both ends of them must see the same clock arrival.
 balance_trees $reports/cts_balance.txt {estimate_parasitics -placement}
+split_clock_fanout $reports/cts_clock_split.txt
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets now count from the registers' mean clock arrival.

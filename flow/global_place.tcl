@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/fanout.tcl
 
 load_stage pdn
 set_parasitics_model

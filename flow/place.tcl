@@ -1,13 +1,27 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/fanout.tcl
 
 load_stage global_place
 set_parasitics_model
 read_constraints flow
 
+# RESET TREES
+# The synchronized resets reach nearly every flop, and the clock gates' test
+# enables, which open the gates during reset, reach every gate. Each gets a
+# tree by location, eight pins a buffer, before repair, whose own fanout
+# repair strings weak buffers one after another.
+file delete $reports/place_reset_trees.txt
+build_pin_trees $reports/place_reset_trees.txt RESET_B * 64
+build_pin_trees $reports/place_reset_trees.txt SCE {sg13g2_*lgcp_*} 32
+
 # REPAIR
-# Slew, capacitance and fanout are repaired on the placement's wire estimate.
+# Slew, capacitance and fanout are repaired on the placement's wire estimate,
+# with margins: a net that crosses a row of SRAMs detours around it (they
+# block Metal1 to Metal4), and after routing such nets read two to three
+# times their estimated load. Wires longer than 500 um get repeaters.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -max_wire_length 500 -slew_margin 40 -cap_margin 40
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT
@@ -52,7 +66,7 @@ proc endpoint_slacks {clock kind} {
 set handle [open $reports/place_timing.txt w]
 puts $handle "functional mode, slow corner, placement parasitics, ideal clocks"
 puts $handle [format "%-10s %-6s %10s %10s %10s" clock check wns_ns tns_ns violators]
-foreach clock {core_clk axi_clk} {
+foreach clock {core_clk axi_clk asynchronous} {
   foreach kind {setup hold} {
     set slacks [endpoint_slacks $clock $kind]
     set wns [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}]

@@ -42,6 +42,8 @@ pin_access
 routed_globally route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary route_global
+report_checks -path_delay max -group_path_count 30 -format end > $reports/route_global_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_global_paths.txt
 
 # BALANCE ON GLOBAL ROUTES
 # The trees were balanced on placement estimates, which read the long
@@ -68,11 +70,11 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 
 # Sizing keeps each cell's footprint, or the router's pin access no longer
-# knows the resized cells (DRT-9419). Setup is repaired here only when it is
-# nearly met: on a far-missed clock this repair runs for tens of minutes and
-# gains little, and the miss is the logic's to fix.
+# knows the resized cells (DRT-9419). Setup is repaired here only within
+# 2.5 ns of closure: on a far-missed clock this repair runs for tens of
+# minutes and gains little, and the miss is the logic's to fix.
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-if {$setup_wns > -1.0} {
+if {$setup_wns > -2.5} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 } else {
   puts [format "setup repair at global route skipped: worst setup slack %.3f ns" $setup_wns]
@@ -83,6 +85,8 @@ legalize route_timing
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 estimate_parasitics -global_routing
 timing_summary route_repaired
+report_checks -path_delay max -group_path_count 30 -format end > $reports/route_repaired_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_repaired_paths.txt
 
 # ANTENNAS ON GLOBAL ROUTES
 global_route -start_incremental

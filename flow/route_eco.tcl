@@ -23,6 +23,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_out/route_first.spef
 }
 timing_summary route_extracted
+report_checks -path_delay max -group_path_count 30 -format end > $reports/route_extracted_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_extracted_paths.txt
 
 # REPAIR
 # Cells and pins are noted first, so that the nets to route again can be

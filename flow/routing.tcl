@@ -5,13 +5,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Metal2 is kept mostly for pin access beside the cells, which shortens
 # detailed routing on this kit at this size. Signals route on Metal2 to
 # Metal5 globally, and the detailed router may add Metal1 pin access.
-# Metal5 keeps a little more room than Metal4: at 0.15 the lane 1 channel
-# overflowed by three tracks beside the corner of SB_S.
+# The lane 1 channel beside the north-east corner of SB_S is the tightest
+# spot: it overflowed by three Metal5 tracks at 0.15 on Metal5, and by eight
+# tracks on Metal3 to Metal5 at 0.5, 0.15 and 0.1 once the reset and scan
+# enable trees were added.
 proc set_layer_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.1
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
 }
 
 # Global routing runs with its log captured, so that its overflow can be read

@@ -98,14 +98,10 @@ proc first_stage {inst} {
     && [dict get $clock_of $source] ne [dict get $clock_of $inst]}]
 }
 
-proc can_end_chain {inst} {
-  set net [[$inst findITerm Q] getNet]
-  return [expr {![first_stage $inst] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)}]
-}
 
-# STITCHED ALREADY
-# Global placement may have stitched the chains. Then they are only checked
-# here, otherwise they are stitched from the placed cells.
+# STITCHED AT GLOBAL PLACEMENT
+# Global placement stitches the chains by location (scan_chains.tcl); they
+# are only checked here.
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -116,106 +112,8 @@ if {$stitched && $stitched != [llength $scan_flops]} {
   fail "$stitched of [llength $scan_flops] scan flops have a scan input, the chains are half stitched"
 }
 
-# ORDER BY LOCATION
-# Flops are taken along a serpentine of bands ten rows tall, west to east and
-# back, south to north. Chains 0 to 6 share the core_clk flops in equal runs,
-# chain 7 takes the axi_clk flops.
-proc serpentine {insts} {
-  global dbu
-  set band [expr {round(37.8 * $dbu)}]
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
-  }
-  set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-  return [lmap entry $sorted {lindex $entry 3}]
-}
-
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    fail "port $name is missing"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst} {
-  set q [$inst findITerm Q]
-  set net [$q getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
-    $q connect $net
-  }
-  return $net
-}
-
 if {!$stitched} {
-  set core_flops [serpentine [dict keys [dict filter $clock_of value core_clk]]]
-  set axi_flops [serpentine [dict keys [dict filter $clock_of value axi_clk]]]
-  set count [llength $core_flops]
-  set chains {}
-  for {set k 0} {$k < $core_chains} {incr k} {
-    lappend chains [lrange $core_flops [expr {$k * $count / $core_chains}] [expr {($k + 1) * $count / $core_chains - 1}]]
-  }
-  lappend chains $axi_flops
-
-  # The nearest flop before the end that may end a chain trades places with
-  # the last one.
-  set chains [lmap chain $chains {
-    set end [expr {[llength $chain] - 1}]
-    set pick $end
-    while {$pick >= 0 && ![can_end_chain [lindex $chain $pick]]} {
-      incr pick -1
-    }
-    if {$pick < 0} {
-      fail "no flop of a chain may end it"
-    }
-    set last [lindex $chain $pick]
-    lreplace [lreplace $chain $pick $pick [lindex $chain $end]] $end $end $last
-  }]
-
-  set enable [port_net scan_en]
-  for {set k 0} {$k < $chain_count} {incr k} {
-    set previous [port_net "scan_in\[$k\]"]
-    foreach inst [lindex $chains $k] {
-      [$inst findITerm SCD] connect $previous
-      [$inst findITerm SCE] connect $enable
-      set previous [output_net $inst]
-    }
-
-    # scan_out[k] leaves its tie cell for the last flop's output.
-    set out [$block findBTerm "scan_out\[$k\]"]
-    set tied [$out getNet]
-    $out disconnect
-    $out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
-      foreach iterm [$tied getITerms] {
-        set tie [$iterm getInst]
-        $iterm disconnect
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tied
-    }
-  }
-
-  # The enable and the chain nets are new: buffer them and legalize.
-  estimate_parasitics -placement
-  repair_design -match_cell_footprint
-  detailed_placement
-  utl::redirectStringBegin
-  set failed [catch {check_placement -verbose -report_file_name $reports/scan_check_placement.rpt} message]
-  puts -nonewline [utl::redirectStringEnd]
-  if {$failed} {
-    fail "check_placement after stitching: $message"
-  }
+  fail "the scan chains are not stitched: global placement stitches them (scan_chains.tcl)"
 }
 
 # TRACE
@@ -321,7 +219,7 @@ set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
   fail "core_clk chains are not balanced: $core_lengths"
 }
-puts $handle "scan flops [llength $scan_flops], stitched [expr {$stitched ? {at global placement} : {here}}]"
+puts $handle "scan flops [llength $scan_flops], stitched at global placement"
 close $handle
 puts [read [open $reports/scan.txt]]
 

@@ -177,3 +177,17 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 }
 close $handle
 puts [read [open $reports/scan_chains.txt]]
+
+# PORT BUFFERS
+# The scan ports are joined to the logic only now, after the buffers that
+# global placement put on the other ports, so each gets its own buffer
+# beside its pin. The scan enable then fans out through a tree by location.
+set buffered 0
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  incr buffered [buffer_port "scan_in\[$k\]" sg13g2_buf_2]
+  incr buffered [buffer_port "scan_out\[$k\]" sg13g2_buf_4]
+}
+incr buffered [buffer_port scan_en sg13g2_buf_8]
+set enable_net [[$block findInst port_buffer_scan_en] findITerm X]
+set enable_tree [build_fanout_tree [$enable_net getNet] scan_en_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+puts "scan port buffers: $buffered, scan enable tree buffers: $enable_tree"

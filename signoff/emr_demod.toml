@@ -3,10 +3,14 @@ design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
+# The flow's output folder; a run of another folder takes -D flow=PATH.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MACROS
 [[macro]]
