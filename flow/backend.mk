@@ -26,14 +26,18 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl flow/fano
 	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
 	  $(FLOW_OUT)/reports/cts_timing.txt
 
-# First routes, their extraction, and one round of repair on it.
+# First routes, then two rounds of extraction and repair on it.
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flow/routing.tcl flow/extract.tcl \
   flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_first_summary.txt
 	$(call run_stage,route_extract,EXTRACT_INPUT=$(FLOW_OUT)/route_first.odb \
 	  EXTRACT_OUTPUT=$(FLOW_OUT)/route_first.spef $(OPENROAD) flow/extract.tcl)
-	$(call run_stage,route_eco,$(OPENROAD) flow/route_eco.tcl)
+	$(call run_stage,route_eco,ECO_FROM=route_first ECO_TO=route_eco $(OPENROAD) flow/route_eco.tcl)
+	@cat $(FLOW_OUT)/reports/route_eco_extracted_timing.txt $(FLOW_OUT)/reports/route_eco_summary.txt
+	$(call run_stage,route_eco_extract,EXTRACT_INPUT=$(FLOW_OUT)/route_eco.odb \
+	  EXTRACT_OUTPUT=$(FLOW_OUT)/route_eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,route_eco2,ECO_FROM=route_eco ECO_TO=route $(OPENROAD) flow/route_eco.tcl)
 	@cat $(FLOW_OUT)/reports/route_extracted_timing.txt $(FLOW_OUT)/reports/route_summary.txt
 
 # The final database, DEF, netlist, parasitics, GDS and layout picture.

@@ -36,21 +36,21 @@ proc centre {group} {
             [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]]
 }
 
-# Every load of the net moves below a tree of buffers, each driving at most
-# $fanout_limit pins, and at the first level no pins further apart than
-# $span, placed at the centre of its loads. The first level uses the first
-# master, the ones above it the next masters in turn. Returns the number of
-# buffers made.
-proc build_fanout_tree {net prefix masters {span 0}} {
+# Every load of the net (or only the pins named in $pins) moves below a tree
+# of buffers, each driving at most $fanout_limit pins, and at the first level
+# no pins further apart than $span, placed at the centre of its loads. The
+# first level uses the first master, the ones above it the next masters in
+# turn. Returns the number of buffers made.
+proc build_fanout_tree {net prefix masters {span 0} {pins {}}} {
   global fanout_limit
   set block [ord::get_db_block]
   set db [ord::get_db]
   set items {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend items [list $iterm $x $y]
-    }
+    if {![$iterm isInputSignal]} continue
+    if {[llength $pins] && [[$iterm getMTerm] getName] ni $pins} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
   }
   set level 0
   set made 0
@@ -83,9 +83,32 @@ proc build_fanout_tree {net prefix masters {span 0}} {
       incr made
     }
     set items $next
+    set pins {}
     incr level
   }
   return $made
+}
+
+# The tree's nets are kept from repair: its own fanout and rebuffering moves
+# merged leaves of a built tree behind a buf_1 that drove 16 clock-gate
+# test enables with 2.2 ns of slew (run e7).
+proc keep_tree {net} {
+  set nets [list $net]
+  set kept 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 1
+    incr kept
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $kept
 }
 
 proc is_buffer {inst} {
@@ -142,9 +165,10 @@ proc build_pin_trees {report pin_name master_pattern min_pins} {
       fail "root $name vanished while its buffers were removed"
     }
     set made [build_fanout_tree $net [string tolower $pin_name]_tree_[regsub -all {[^A-Za-z0-9]} $name _] \
-                {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
-    puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers" $name $pins $pin_name \
-      [llength $buffers] $made]
+                {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0 [list $pin_name]]
+    set kept [keep_tree $net]
+    puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers, %4d nets kept" $name $pins \
+      $pin_name [llength $buffers] $made $kept]
   }
   close $handle
   puts [read [open $report]]

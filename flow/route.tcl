@@ -70,15 +70,10 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 
 # Sizing keeps each cell's footprint, or the router's pin access no longer
-# knows the resized cells (DRT-9419). Setup is repaired here only within
-# 2.5 ns of closure: on a far-missed clock this repair runs for tens of
-# minutes and gains little, and the miss is the logic's to fix.
-set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-if {$setup_wns > -2.5} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
-} else {
-  puts [format "setup repair at global route skipped: worst setup slack %.3f ns" $setup_wns]
-}
+# knows the resized cells (DRT-9419). The global routes see the detours
+# around the SRAM rows that placement estimates miss, so setup is repaired
+# here whatever the miss.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
 global_route -start_incremental
 legalize route_timing

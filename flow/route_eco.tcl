@@ -6,11 +6,15 @@ source [file dirname [info script]]/routing.tcl
 # REPAIR ON EXTRACTED PARASITICS
 # The global routes' estimate reads long nets, most of all those on Metal5
 # over the SRAMs, far lighter than extraction does, and leaves slew, hold and
-# tree balance misses. One round of repair on the first routes' extracted
+# tree balance misses. A round of repair on the routes' extracted
 # parasitics mends them, and the router then routes the touched nets again.
-# It runs in a session of its own: after global-route estimates in the same
+# The flow runs two rounds (ECO_FROM and ECO_TO name the databases): after
+# one, the rerouted nets left hold misses of up to 0.4 ns (run e7). Each
+# runs in a session of its own: after global-route estimates in the same
 # session, repair on read parasitics stops with EST-0104.
-load_corners $flow_out/route_first.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_corners $flow_out/$from.odb
 set_parasitics_model
 set ::clock_tree_built 1
 read_constraints flow
@@ -20,11 +24,11 @@ set_layer_adjustments
 
 # EXTRACTED PARASITICS
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_out/route_first.spef
+  read_spef -corner $corner $flow_out/$from.spef
 }
-timing_summary route_extracted
-report_checks -path_delay max -group_path_count 30 -format end > $reports/route_extracted_endpoints.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_extracted_paths.txt
+timing_summary ${to}_extracted
+report_checks -path_delay max -group_path_count 30 -format end > $reports/${to}_extracted_endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/${to}_extracted_paths.txt
 
 # REPAIR
 # Cells and pins are noted first, so that the nets to route again can be
@@ -40,16 +44,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-balance_trees $reports/route_extracted_balance.txt {}
-tune_sram_leads $reports/route_extracted_leads.txt {}
+balance_trees $reports/${to}_extracted_balance.txt {}
+tune_sram_leads $reports/${to}_extracted_leads.txt {}
 repair_design -match_cell_footprint
-buffer_weak_drivers route_extracted
-set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-if {$setup_wns > -1.0} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
-}
+buffer_weak_drivers ${to}_extracted
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
-legalize route_extracted
+legalize ${to}_extracted
 
 # Every net of a new, resized or moved cell, and every net whose pins
 # changed, loses its wires, so that the router draws it again.
@@ -78,12 +79,12 @@ dict for {name net} $touched {
   }
 }
 puts "repair on extracted parasitics: [dict size $touched] nets to route again"
-routed_globally route_extracted -end_incremental -congestion_report_file $reports/route_congestion_extracted.rpt
+routed_globally ${to}_extracted -end_incremental -congestion_report_file $reports/${to}_congestion_extracted.rpt
 filler_placement $fill_cells
 global_connect
-set antenna_rounds [route_in_detail route_extracted]
+set antenna_rounds [route_in_detail ${to}_extracted]
 
 # CHECKS
-routing_summary route "antenna rounds after detailed routing $antenna_rounds" \
+routing_summary $to "antenna rounds after detailed routing $antenna_rounds" \
   "nets routed again after the repair on extracted parasitics [dict size $touched]"
-save_stage route
+save_stage $to

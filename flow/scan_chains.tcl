@@ -189,5 +189,5 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 }
 incr buffered [buffer_port scan_en sg13g2_buf_8]
 set enable_net [[$block findInst port_buffer_scan_en] findITerm X]
-set enable_tree [build_fanout_tree [$enable_net getNet] scan_en_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+set enable_tree [build_fanout_tree [$enable_net getNet] scan_en_tree {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 0 SCE]
 puts "scan port buffers: $buffered, scan enable tree buffers: $enable_tree"

@@ -88,9 +88,22 @@ proc check_constrained {stage} {
 }
 
 # STAGES
+# Long nets on Metal3 to Metal5 read 30 to 60% more capacitance once
+# extracted than the platform's per-layer figures give on global routes
+# (run e3: 0.254 pF against 0.331, 0.243 against 0.381), most of them over
+# the SRAMs' Metal4 obstructions and beside the Metal5 straps. Global-route
+# estimates take 1.4 times those figures, so that repair there sees the
+# routed load.
 proc set_parasitics_model {} {
   global platform signal_layers
   source $platform/setRC.tcl
+  foreach {layer resistance capacitance} {
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.4 * $capacitance}]
+  }
   set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
