@@ -79,3 +79,5 @@ Test
   clock gate and selects the scan path.
 * Eight chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on
   ``core_clk`` and chain 7 on ``axi_clk``. Shift runs at 20 MHz.
+* Every scan port has its own buffer beside its pin, like the other ports,
+  so the chip top sees one known cell at each.

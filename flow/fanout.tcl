@@ -89,28 +89,6 @@ proc build_fanout_tree {net prefix masters {span 0} {pins {}}} {
   return $made
 }
 
-# The tree's nets are kept from repair: its own fanout and rebuffering moves
-# merged leaves of a built tree behind a buf_1 that drove 16 clock-gate
-# test enables with 2.2 ns of slew (run e7).
-proc keep_tree {net} {
-  set nets [list $net]
-  set kept 0
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    $net setDoNotTouch 1
-    incr kept
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend nets [$out getNet]
-        }
-      }
-    }
-  }
-  return $kept
-}
-
 proc is_buffer {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
 }
@@ -166,9 +144,8 @@ proc build_pin_trees {report pin_name master_pattern min_pins} {
     }
     set made [build_fanout_tree $net [string tolower $pin_name]_tree_[regsub -all {[^A-Za-z0-9]} $name _] \
                 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0 [list $pin_name]]
-    set kept [keep_tree $net]
-    puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers, %4d nets kept" $name $pins \
-      $pin_name [llength $buffers] $made $kept]
+    puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers" $name $pins $pin_name \
+      [llength $buffers] $made]
   }
   close $handle
   puts [read [open $report]]
