@@ -19,6 +19,22 @@ foreach inst [$block getInsts] {
 if {[llength $open_pins]} {
   fail "[llength $open_pins] supply pins are unconnected, first [lindex $open_pins 0]"
 }
+
+# NET NAMES
+# The fanout trees give each buffer and its output net one name, and Verilog
+# readers reject a wire and a cell of the same name, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "nets renamed apart from cells: $renamed"
 save_stage final
 write_def $flow_out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_out/final.v
