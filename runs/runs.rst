@@ -131,3 +131,93 @@ included). A record of each run that decided something is beside this table.
      - 0 router
      - --
      - ``r4_frozen_rtl.rst``
+   * - T4s
+     - 74e77e5 (frozen RTL), T4's database
+     - full ``signoff run``
+     - -3.083 (sign-off), recovery -1.798
+     - -172.9
+     - +0.040
+     - 0
+     - 0 (kit deck)
+     - 38,696 / 703,528
+     - ``r5_trees_and_repair.rst``
+   * - e1
+     - 08bbbe5 (frozen), flow of 6598d3f in part
+     - route (global), stopped at 8 overflows
+     - -1.91 at global routing
+     - -195.6
+     - -0.154
+     - 8, then 0
+     - --
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - e3
+     - same
+     - finish
+     - -3.57
+     - -329.0
+     - -0.103
+     - 0
+     - 0 router
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - e4
+     - same
+     - route (global), stopped
+     - -2.61 at global routing
+     - -165.3
+     - -0.134
+     - 0
+     - --
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - e5
+     - same
+     - finish
+     - -3.61
+     - -75.8
+     - -0.239
+     - 0
+     - 0 router
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - e6
+     - same
+     - finish
+     - -1.69
+     - -22.4
+     - -0.562
+     - 0
+     - 0 router
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - e7
+     - same, e6's first routes
+     - finish
+     - -0.70
+     - -15.6
+     - -0.420
+     - 0
+     - 0 router
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - r5a
+     - 08bbbe5 (frozen), flow of 62388ea
+     - cts, stopped (ODB-0372)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r5_trees_and_repair.rst``
+   * - r5
+     - 08bbbe5 (frozen), flow of d2a0dd8
+     - full ``signoff run`` (SIGNOFF OPEN)
+     - -1.663 (sign-off), -0.855 (flow)
+     - -18.7
+     - +0.008
+     - 0
+     - 0 (kit deck)
+     - 39,787 / 697,782
+     - ``r5_trees_and_repair.rst``
