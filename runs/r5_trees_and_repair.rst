@@ -172,6 +172,13 @@ What is left
 * Electrical. Two nets over the slew limit and 14 over the load limit, most
   of them long nets driven by register outputs and by the output port
   buffers, which the extracted rounds do not buffer.
+* The test-enable tree lost its shape again: on the worst path a leaf of
+  the built tree feeds three ``buf_1`` in a row, each driving up to 8
+  enables with up to 1.16 ns of slew. Repair after the tree removes
+  buffers (its unbuffer move) and its fanout repair then strings weak ones,
+  so the next trial runs ``repair_timing`` with ``-skip_buffer_removal``.
 * Our own extraction reads the worst path 0.8 ns better than sign-off
-  (-0.855 against -1.663 ns), so the flow's repair target is short of
-  sign-off's by about that much.
+  (-0.855 against -1.663 ns). On that path sign-off reads about 11% more
+  net capacitance (0.340 pF against 0.305 on the reset root, 0.204 against
+  0.184 on a test-enable leaf), so the flow's repair target is short of
+  sign-off's.

@@ -67,7 +67,8 @@ Closed:
 - The project's own checks on r5: clock report (insertion, skew, SRAM
   leads, balance of the two trees), hold cells on SRAM inputs, gated flops,
   no TopMetal2, utilization, scan shift on the final netlist, the
-  four-state reset check in Icarus.
+  four-state reset check in Icarus. Each check's self-test rejects its
+  planted fault (`make backend-selftests project-selftests`).
 
 Open (each stands in `signoff/pending`):
 
@@ -87,7 +88,10 @@ Open (each stands in `signoff/pending`):
   flops, and those in front of the root gates run at the full rate. How
   the 3.0 mW splits among them has not been measured.
 - The flow's own extraction reads the worst path 0.8 ns better than
-  sign-off does (-0.855 against -1.663 ns), so its repair stops short.
+  sign-off does (-0.855 against -1.663 ns), with about 11% less net
+  capacitance, so its repair stops short. Repair after the tree also
+  removes buffers of the built test-enable tree and strings weak ones in
+  their place.
 - Four mutants survive in control logic; we found no input that makes them
   change an output (doc/design_review.rst, Surviving mutants).
 
