@@ -175,8 +175,13 @@ What is left
 * The test-enable tree lost its shape again: on the worst path a leaf of
   the built tree feeds three ``buf_1`` in a row, each driving up to 8
   enables with up to 1.16 ns of slew. Repair after the tree removes
-  buffers (its unbuffer move) and its fanout repair then strings weak ones,
-  so the next trial runs ``repair_timing`` with ``-skip_buffer_removal``.
+  buffers (its unbuffer move) and its fanout repair then strings weak ones.
+  r6 tried ``repair_timing -skip_buffer_removal`` at every stage from r5's
+  scan database. The trees were whole after global routing but had the same
+  ``buf_1`` chains after the extracted rounds, so the chains come from those
+  rounds' own repair (cells named ``fanoutNNNNN``, from repair_design). r6
+  ended worse than r5 (setup -1.674 ns, TNS -7.5, hold -0.089 ns at the fast
+  corner, in the flow's own extraction), and the change was not kept.
 * Our own extraction reads the worst path 0.8 ns better than sign-off
   (-0.855 against -1.663 ns). On that path sign-off reads about 11% more
   net capacitance (0.340 pF against 0.305 on the reset root, 0.204 against

@@ -221,3 +221,13 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 39,787 / 697,782
      - ``r5_trees_and_repair.rst``
+   * - r6
+     - 08bbbe5 (frozen), flow of d6118a5 with setup repair told to keep buffers (not kept)
+     - finish (flow's extraction only)
+     - -1.674
+     - -7.5
+     - -0.089
+     - 0
+     - 0 router
+     - --
+     - ``r5_trees_and_repair.rst``

@@ -89,9 +89,9 @@ Open (each stands in `signoff/pending`):
   the 3.0 mW splits among them has not been measured.
 - The flow's own extraction reads the worst path 0.8 ns better than
   sign-off does (-0.855 against -1.663 ns), with about 11% less net
-  capacitance, so its repair stops short. Repair after the tree also
-  removes buffers of the built test-enable tree and strings weak ones in
-  their place.
+  capacitance, so its repair stops short. The repair rounds on extracted
+  parasitics also string weak buffers below leaves of the built
+  test-enable tree (run r6 ruled out buffer removal as the cause).
 - Four mutants survive in control logic; we found no input that makes them
   change an output (doc/design_review.rst, Surviving mutants).
 
