@@ -178,16 +178,34 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
        the sequencer's gates still taking ``~rst_n`` next to the new term,
        which kept that path on seven gates.
      - serious
-     - The synchronizer keeps a copy of its second stage for the gates, which
-       the flow clocks straight from the port at the clock entry. Every
-       gate's test enable is ``scan_en`` or that copy. The floorplan step
-       fails if any test enable still depends on a second stage. Sign-off
-       run r10 then found that the copy, loaded from the first stage, breaks
+     - The synchronizer kept a copy of its second stage for the gates, which
+       the flow clocked straight from the port at the clock entry. Sign-off
+       run r10 then found that the copy, loaded from the first stage, broke
        the synchronizer rule (the first stage must feed one flop), which
-       this review missed. That stays open (``signoff/pending``,
-       ``runs/r10_closure.rst``).
-     - ``resets``, ``edges``; setup and hold in ``func``; the floorplan
-       step's search (it rejects r5's netlist: 128 gates)
+       this review missed. Replaced by S8.
+     - superseded by S8
+   * - S8
+     - Sign-off run r10: the crossings check fails on both synchronizers,
+       whose first stage feeds the second stage and the gates' copy, so a
+       metastable first stage can resolve apart in the two flops. With
+       the copy gone, the review worked the reset and scan cases cycle by
+       cycle and found the behaviour equal to S7's. It found the records
+       still describing the copy, and that no simulation covers a gate
+       still open on the first functional edge, which depends on timing
+       alone (both minor).
+     - serious
+     - The synchronizer has two stages again, and each gate's test enable
+       is ``scan_en`` or the complement of the domain reset, one net for
+       each domain. That net's tree is built at placement from ``buf_8``
+       groups at most 200 um and then 600 um wide, and its nets are
+       dont_touch, so that later repair cannot string weak buffers into it
+       (r5 and r10 missed setup there). A test enable of ``scan_en`` alone
+       was tried: ten of the twelve bench runs fail in two-state
+       simulation, where a reset low from power-up gives the asynchronous
+       reset pins no falling edge.
+     - setup and hold in ``func`` at both corners; ``make enable-tree``
+       (fails on r10's database: 37 of 128 test enables below buffers that
+       repair strung); ``resets``, ``edges``
 
 Surviving mutants
 -----------------

@@ -144,8 +144,7 @@ clock             slow, min to max      slow, mean   fast, min to max      fast,
 The figures are for rising edges at the register clock pins on r10's
 database, the range from ``scripts/clock_report.tcl`` and the mean from
 sign-off's port-budget reference. The SRAM clock pins lead their read data
-registers by 0.61 to 0.76 ns at the slow corner, and the two gate hold
-flops are clocked about 0.3 ns after the port.
+registers by 0.61 to 0.76 ns at the slow corner.
 
 Resets
 ------

@@ -35,15 +35,18 @@ domain reset directly.
 
 While a domain is in reset, every clock gate of that domain is held open
 through its test enable, so each gated flop sees clock edges with its reset
-asserted. The synchronizer keeps a copy of its second stage for this (the
-complement of ``stage[1]``, loaded from ``stage[0]`` on the same edge), and
-the test enable of every gate is ``scan_en`` or that copy. The copy is clocked
-straight from the clock port at the clock entry, ahead of every gate, while
-``stage[1]`` keeps the flops' balanced clock for the reset pins. A single net
-from ``stage[1]`` could not serve both: clocked with the flops it launched the
-test enables 2 ns after the gates' own clock at the slow corner, and clocked
-early it would cut the removal margin at the reset pins (run r5 in
-``runs/``).
+asserted. In a two-state simulation (the bench's) a reset that is low from
+power-up gives the asynchronous reset pins no falling edge, and the gated
+registers then take their reset values on those clock edges: with the test
+enable at ``scan_en`` alone, ten of the twelve bench runs fail. The test enable of every gate is
+``scan_en`` or the complement of the domain reset, one net for each domain,
+launched by ``stage[1]``. Since ``stage[1]`` is clocked with the flops, about
+2 ns after the root gates at the slow corner, the net's tree is built at
+placement from ``buf_8`` groups at most 200 um wide and then 600 um, and
+later repair may not restring it. Run r5 missed setup here by 1.66 ns, with
+weak buffers that repair had strung into the tree. A copy of the second
+stage loaded from ``stage[0]`` and clocked early (run r10) broke the
+synchronizer rule that the first stage feeds one flop, and was removed.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -592,10 +595,9 @@ Timing
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks enter at the south-east corner, where the two gate hold flops
-sit. The tree builder places every clock gate in the middle of its sinks, so
-each unit's root gate stands in its unit and the full-rate trunk reaches it
-there. Root gates held at the clock entry would keep the trunk shorter, but
+Both clocks enter at the south-east corner. The tree builder places every
+clock gate in the middle of its sinks, so each unit's root gate stands in
+its unit and the full-rate trunk reaches it there. Root gates held at the clock entry would keep the trunk shorter, but
 their enables come from the sequencer's registers, which are clocked after
 the whole tree, and they missed setup by 6 ns (``runs/r7_clock_branches.rst``).
 Everything above the root gates runs at full rate, so that part carries no
@@ -606,8 +608,15 @@ gate, where they stop with the branch. Only the free-running registers
 Every port register is held within 0.3 ns of its clock's mean arrival over
 the port registers, inside sign-off's 0.5 ns.
 
+A gate whose registers lie on both sides of a macro row gets a ``buf_8`` for
+each side before the tree is built, and the tree builder makes a tree below
+each of them. Otherwise its leaf clusters mix the two sides, and their wires
+detour round the macros. In run r10 such wires put the registers of a
+records channel up to 1 ns apart on routed wires, which placement estimates
+did not show.
+
 The skew of a tree is the spread of its register clock arrivals at the slow
-corner, SRAMs and the gate hold flops aside:
+corner, SRAMs aside:
 
 =====================  =======
 target                 value
@@ -655,11 +664,15 @@ starting use        52.98% (cells and macros over the core)
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. Changes since the freeze:
 
-* The clock gates' test enables come from a copy of each reset
-  synchronizer's second stage (see Clocks and resets). Reason: the setup
-  check of sign-off run r5, whose 45 failing endpoints at the slow corner all
-  ran from ``u_reset_core.stage[1]`` to gate test enables (worst -1.663 ns).
-  Review: finding S7 in ``doc/design_review.rst``.
+* The clock gates' test enables came from a copy of each reset
+  synchronizer's second stage. Reason: the setup check of sign-off run r5,
+  whose 45 failing endpoints at the slow corner all ran from
+  ``u_reset_core.stage[1]`` to gate test enables (worst -1.663 ns). Review:
+  finding S7 in ``doc/design_review.rst``.
+* The copy is removed, and the test enables are again ``scan_en`` or the
+  complement of the domain reset. Reason: the crossings check of sign-off
+  run r10, since the copy was loaded from the synchronizer's first stage.
+  Review: finding S8 in ``doc/design_review.rst``.
 
 =========================  ===============================================  ===========  ===================
 row, south to north        macros, west to east                             orientation  pins face

@@ -44,9 +44,9 @@ if {![dict size $sram_taps]} {
 }
 
 # ROOT CLOCK GATES
-# The root gates are set at the clock entry in the south-east corner, and
-# the gate hold flops beside them. The tree builder then moves every clock
-# gate to the middle of its sinks, so each root gate ends in its unit. Held
+# The root gates are set at the clock entry in the south-east corner. The
+# tree builder then moves every clock gate to the middle of its sinks, so
+# each root gate ends in its unit. Held
 # at the entry instead (trial j in runs/), the root gates' enables from the
 # sequencer missed setup by 6 ns, since they launch after the full tree
 # delay and the gates capture before it.
@@ -71,32 +71,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 puts "root clock gates: [llength $root_gates] placed at the core_clk entry"
+split_gate_sides $reports/cts_sides.txt
 
-# GATE HOLD FLOPS
-# The copy of each reset synchronizer's second stage that holds the clock
-# gates open in reset is taken out of the tree builder's sinks and clocked
-# straight from its port, at the clock entry. Balanced with the flops it
-# was clocked 3.25 ns after the port, while the gates see their clocks 0.8
-# to 1.5 ns after it (run r5: setup -1.66 ns at the slow corner).
-set hold_flops {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_reset_(core|axi)\.held} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq "NULL" || ![llength [$net getBTerms]]} {
-    fail "[$inst getName] is not clocked from a port"
-  }
-  lassign [clock_entry [[lindex [$net getBTerms] 0] getName]] x y
-  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - round(30 * $dbu))}] \
-    [expr {[$core yMin] + round(8 * $dbu) + $index / 2 * $row_height}]
-  $inst setPlacementStatus PLACED
-  incr index 2
-  lappend hold_flops $clock_pin $net
-  $clock_pin disconnect
-}
-if {[llength $hold_flops] != 4} {
-  fail "[expr {[llength $hold_flops] / 2}] gate hold flops found, not 2"
-}
 detailed_placement
 
 # TREES
@@ -121,9 +97,6 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -no_insertion_delay
-foreach {clock_pin net} $hold_flops {
-  $clock_pin connect $net
-}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints flow

@@ -11,44 +11,6 @@ set_dont_use $dont_use_cells
 read_constraints func
 check_constrained synth
 
-# GATE TEST ENABLES
-# No clock gate's test enable may depend on a synchronizer's second stage,
-# which is clocked with the flops, up to 2 ns after the gates. The gates take
-# the synchronizers' hold flops, which the tree clocks ahead of them. The
-# search follows the logic from each second stage up to any clocked pin.
-set late_enables {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_reset_(core|axi)\.stage\\?\[1\\?\]} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
-  set queue {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [$iterm getNet]
-    }
-  }
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set master [[$load getInst] getMaster]
-      if {[$master getName] eq "sg13g2_slgcp_1" && [[$load getMTerm] getName] eq "SCE"} {
-        lappend late_enables [[$load getInst] getName]
-      } elseif {[$master findMTerm CLK] eq "NULL" && ![$master isBlock]} {
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-}
-if {[llength $late_enables]} {
-  fail "[llength $late_enables] clock gate test enables depend on a synchronizer's second stage, first [lindex $late_enables 0]"
-}
-
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
