@@ -7,8 +7,8 @@ VIEWS := $(FLOW_OUT)/views
 SELFTEST := $(FLOW_OUT)/selftest
 
 .PHONY: scan cts route finish views backend-checks backend-selftests \
-  clock-report hold-buffers gated-flops check-topmetal utilization \
-  selftest-clock-report selftest-hold-buffers selftest-gated-flops \
+  clock-report hold-buffers gated-flops check-topmetal utilization enable-tree \
+  selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
   selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty
 
 scan: $(FLOW_OUT)/scan.odb
@@ -67,7 +67,7 @@ $(VIEWS)/emr_demod_%.sdc: $(FLOW_OUT)/final.gds flow/views.tcl $(SDC_FILE)
 	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
 # CHECKS
-backend-checks: clock-report hold-buffers gated-flops check-topmetal utilization
+backend-checks: clock-report hold-buffers gated-flops check-topmetal utilization enable-tree
 
 clock-report: $(FLOW_OUT)/final.gds
 	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
@@ -84,6 +84,10 @@ gated-flops: $(FLOW_OUT)/final.gds
 	  || { tail -8 $(FLOW_OUT)/logs/gated_flops.log; exit 1; }
 	@cat $(FLOW_OUT)/reports/gated_flops.txt
 
+enable-tree: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/enable_tree.tcl > $(FLOW_OUT)/logs/enable_tree.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/enable_tree.log; exit 1; }
+
 check-topmetal: $(FLOW_OUT)/final.gds
 	$(PYTHON_EXE) scripts/check_topmetal.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/check_topmetal.txt
 
@@ -95,7 +99,7 @@ utilization: $(FLOW_OUT)/final.gds
 # SELF-TESTS
 # Each check must reject a copy of the layout with one fault planted in it.
 # The copies and the checks' reports stay under $(SELFTEST).
-backend-selftests: selftest-clock-report selftest-hold-buffers selftest-gated-flops \
+backend-selftests: selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
   selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty
 
 # expect_failure name, command: the check must exit non-zero.
@@ -122,6 +126,15 @@ selftest-hold-buffers: $(FLOW_OUT)/final.gds
 	  $(OPENROAD) scripts/hold_buffers.tcl)
 	@grep "FAIL" $(SELFTEST)/reports/hold_buffers.txt
 	@echo "selftest: hold_buffers rejects two delay cells on every SRAM input"
+
+selftest-enable-tree: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	CHECK_INPUT=$(FLOW_OUT)/final.odb SELFTEST_OUTPUT=$(SELFTEST)/stray_enable_buffer.odb \
+	  $(OPENROAD) scripts/selftest/stray_enable_buffer.tcl > $(SELFTEST)/stray_enable_buffer.log 2>&1
+	$(call expect_failure,enable_tree,CHECK_INPUT=$(SELFTEST)/stray_enable_buffer.odb FLOW_OUT=$(SELFTEST) \
+	  $(OPENROAD) scripts/enable_tree.tcl)
+	@grep "fanout_planted" $(SELFTEST)/reports/enable_tree.txt
+	@echo "selftest: enable_tree rejects a buffer strung below the test-enable tree"
 
 # Every flop's clock pin is moved onto the clock port, past its gate.
 selftest-gated-flops: $(FLOW_OUT)/final.gds

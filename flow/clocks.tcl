@@ -286,7 +286,7 @@ proc tune_sram_leads {report update} {
 # of every register's arrival. The chain stands where that part was driven
 # and ends in a buffer that drives it as before: chains placed among the
 # registers, or a tap with a new tree, left weak cells driving 0.5 to 1.5 pF
-# on global routes (run r8). The gate hold flops stay early.
+# on global routes (run r8).
 proc is_tree_cell {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -344,7 +344,7 @@ proc balance_gate_branches {report} {
   set handle [open $report w]
   puts $handle [format "%-56s %-9s %5s %8s %8s %6s %6s" subtree clock regs before_ns after_ns delays steps]
 
-  # Registers by subtree, the hold flops aside. A register that hangs on a
+  # Registers by subtree. A register that hangs on a
   # net which also reaches gates, or on the port's net, is a subtree alone.
   estimate_parasitics -placement
   set branches {}
@@ -353,7 +353,7 @@ proc balance_gate_branches {report} {
     set times {}
     dict for {pin corners} $pins {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [regexp {^u_reset_(core|axi)\.held} [[$iterm getInst] getName]]} continue
+      if {$iterm eq "NULL"} continue
       set root [subtree_root $iterm]
       set kind net
       if {[llength [$root getBTerms]] || [drives_gate $root]} {
@@ -589,4 +589,97 @@ proc tune_port_registers {report update} {
   }
   close $handle
   puts [read [open $report]]
+}
+
+# SIDES OF MACRO ROWS
+# A gate whose registers lie on both sides of a macro row gets one buffer
+# for each side, at the middle of that side's registers, so that the tree
+# below it crosses the row once. The tree builder otherwise mixes the two
+# sides in its leaf clusters, and their wires detour round the macros (run
+# r10: a records channel's registers spread 1 ns on routed wires).
+proc macro_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+proc row_side {rows y} {
+  set side 0
+  foreach span [dict keys $rows] {
+    if {$y > [lindex $span 1]} {
+      incr side
+    }
+  }
+  return $side
+}
+
+# Whether a macro of a row between two sides stands across x.
+proc row_blocks {rows low high x} {
+  foreach span [lsort -integer -index 0 [dict keys $rows]] {
+    set side [row_side $rows [lindex $span 1]]
+    if {$side < $low || $side >= $high} continue
+    foreach range [dict get $rows $span] {
+      if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc split_gate_sides {report {minimum 4}} {
+  set block [ord::get_db_block]
+  set rows [macro_rows]
+  set handle [open $report w]
+  set made 0
+  foreach gate [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[string match {sg13g2_*lgcp_*} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [pin_xy $iterm] x y
+      dict lappend sides [row_side $rows $y] [list $iterm $x $y]
+    }
+    set large [lsort -integer [lmap side [dict keys $sides] \
+      {expr {[llength [dict get $sides $side]] >= $minimum ? $side : [continue]}}]]
+    set blocked 0
+    foreach low [lrange $large 0 end-1] high [lrange $large 1 end] {
+      set x [expr {([lindex [centre [dict get $sides $low]] 0] + [lindex [centre [dict get $sides $high]] 0]) / 2}]
+      if {[row_blocks $rows $low $high $x]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} continue
+    foreach side $large {
+      set group [dict get $sides $side]
+      lassign [centre $group] x y
+      set name side_[regsub -all {[^A-Za-z0-9]} [$gate getName] _]_$side
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm X] connect $output
+      [$buffer findITerm A] connect $net
+      incr made
+      puts $handle [format "%-50s side %d %4d registers at (%.0f, %.0f)" [$gate getName] $side [llength $group] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  puts $handle "side buffers: $made"
+  close $handle
+  puts [read [open $report]]
+  return $made
 }

@@ -37,11 +37,12 @@ proc centre {group} {
 }
 
 # Every load of the net (or only the pins named in $pins) moves below a tree
-# of buffers, each driving at most $fanout_limit pins, and at the first level
-# no pins further apart than $span, placed at the centre of its loads. The
-# first level uses the first master, the ones above it the next masters in
-# turn. Returns the number of buffers made.
-proc build_fanout_tree {net prefix masters {span 0} {pins {}}} {
+# of buffers, each driving at most $fanout_limit pins, placed at the centre
+# of its loads. Level n of the tree (0 at the pins) uses the n-th master and
+# spreads its loads no wider than the n-th span (in um), the last of each
+# list standing for the levels above. A span of 0 sets no bound, and the
+# levels past the span list have none. Returns the number of buffers made.
+proc build_fanout_tree {net prefix masters {spans {}} {pins {}}} {
   global fanout_limit
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -55,7 +56,8 @@ proc build_fanout_tree {net prefix masters {span 0} {pins {}}} {
   set level 0
   set made 0
   while 1 {
-    set groups [location_groups $items $fanout_limit [expr {$level ? 0 : $span}]]
+    set span [expr {$level < [llength $spans] ? round([lindex $spans $level] * [$block getDbUnitsPerMicron]) : 0}]
+    set groups [location_groups $items $fanout_limit $span]
     if {[llength $groups] <= 1} break
     set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set next {}
@@ -126,7 +128,7 @@ proc pin_roots {pin_name master_pattern} {
 
 # Each root that reaches more than $min_pins pins loses the buffers that
 # repair strung on it and gets a tree by location instead.
-proc build_pin_trees {report pin_name master_pattern min_pins} {
+proc build_pin_trees {report pin_name master_pattern min_pins masters {spans {}}} {
   set block [ord::get_db_block]
   set handle [open $report a]
   dict for {name entry} [pin_roots $pin_name $master_pattern] {
@@ -143,7 +145,7 @@ proc build_pin_trees {report pin_name master_pattern min_pins} {
       fail "root $name vanished while its buffers were removed"
     }
     set made [build_fanout_tree $net [string tolower $pin_name]_tree_[regsub -all {[^A-Za-z0-9]} $name _] \
-                {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0 [list $pin_name]]
+                $masters $spans [list $pin_name]]
     puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers" $name $pins $pin_name \
       [llength $buffers] $made]
   }
@@ -269,7 +271,7 @@ proc split_clock_fanout {report} {
     set count [load_count $net]
     set width [expr {[load_span $net] / double($dbu)}]
     set made [build_fanout_tree $net clock_split_[regsub -all {[^A-Za-z0-9]} $name _] \
-                {sg13g2_buf_4 sg13g2_buf_8} [expr {[drives_clock_pins $net] ? $span : 0}]]
+                {sg13g2_buf_4 sg13g2_buf_8} [expr {[drives_clock_pins $net] ? $span / double($dbu) : 0}]]
     puts $handle [format "%-50s %4d loads over %6.1f um, %3d buffers" $name $count $width $made]
   }
   foreach net $moved {
@@ -333,4 +335,29 @@ proc buffer_port {name master} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return 1
+}
+
+# The nets between each root and the given pins, through buffers, the root's
+# own net aside. Marked dont_touch, they keep the tree's shape: the
+# extracted rounds' fanout repair otherwise strings weak buffers at its
+# leaves (run r10: a buf_1 driving 452 fF of test enables, 2.2 ns).
+proc protect_pin_trees {pin_name master_pattern} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    while 1 {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+      dict set nets [$net getName] $net
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach net [dict values $nets] {
+    $net setDoNotTouch 1
+  }
+  puts "[dict size $nets] $pin_name tree nets set dont_touch"
+  return [dict size $nets]
 }

@@ -10,10 +10,13 @@ read_constraints flow
 # The synchronized resets reach nearly every flop, and the clock gates' test
 # enables, which open the gates during reset, reach every gate. Each gets a
 # tree by location, eight pins a buffer, before repair, whose own fanout
-# repair strings weak buffers one after another.
+# repair strings weak buffers one after another. The test enables run from
+# the late-clocked synchronizer to gates clocked 2 ns earlier, so their
+# tree is held to short nets (buf_8 groups within 200 um, then 600 um).
 file delete $reports/place_reset_trees.txt
-build_pin_trees $reports/place_reset_trees.txt RESET_B * 64
-build_pin_trees $reports/place_reset_trees.txt SCE {sg13g2_*lgcp_*} 32
+build_pin_trees $reports/place_reset_trees.txt RESET_B * 64 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+build_pin_trees $reports/place_reset_trees.txt SCE {sg13g2_*lgcp_*} 32 \
+  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} {200 600}
 
 # REPAIR
 # Slew, capacitance and fanout are repaired on the placement's wire estimate,
@@ -23,6 +26,7 @@ build_pin_trees $reports/place_reset_trees.txt SCE {sg13g2_*lgcp_*} 32
 estimate_parasitics -placement
 repair_design -match_cell_footprint -max_wire_length 500 -slew_margin 40 -cap_margin 40
 estimate_parasitics -placement
+protect_pin_trees SCE {sg13g2_*lgcp_*}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -85,7 +85,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 
 # ANTENNAS ON GLOBAL ROUTES
 global_route -start_incremental
-repair_antennas $diode -iterations 5 -ratio_margin 30
+repair_antennas_free -iterations 5 -ratio_margin 30
 legalize route_antennas
 routed_globally route_antennas -end_incremental -congestion_report_file $reports/route_congestion_antennas.rpt
 write_guides $flow_out/route.guide

@@ -54,6 +54,24 @@ proc legalize {stage} {
   }
 }
 
+# ANTENNA REPAIR
+# A diode may not join a dont_touch net (ODB-0373), so the test-enable tree's
+# nets are free while diodes go in, and held again after.
+proc repair_antennas_free {args} {
+  global diode
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  repair_antennas $diode {*}$args
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # DETAILED ROUTE
 # A net that still breaks the antenna rule after routing gets a diode in a
 # gap that the fill gives up, and the router then mends the touched nets.
@@ -71,7 +89,7 @@ proc route_in_detail {stage} {
     puts -nonewline $log
     if {![regexp {Found (\d+) net violations} $log -> nets] || $nets == 0} break
     remove_fillers
-    repair_antennas $diode -iterations 1 -ratio_margin 30
+    repair_antennas_free -iterations 1 -ratio_margin 30
     legalize ${stage}_antennas_$round
     filler_placement $fill_cells
     global_connect

@@ -28,8 +28,8 @@ set lines {}
 set misses {}
 
 # INSERTION DELAY AND SKEW
-# Over every register clock pin of each tree, SRAMs and the gate hold flops
-# aside. The skew targets at the slow corner come from the specification.
+# Over every register clock pin of each tree, SRAMs aside. The skew targets
+# at the slow corner come from the specification.
 set specification [file join [file dirname [info script]] .. doc specification.rst]
 set text [read [open $specification]]
 set skew_targets {}
@@ -48,7 +48,6 @@ foreach clock {core_clk axi_clk} {
   foreach corner {slow fast} {
     set times {}
     dict for {pin corners} [dict get $latencies $clock] {
-      if {[regexp {^u_reset_(core|axi)\.held} [sta::get_full_name $pin]]} continue
       lappend times [expr {[dict get $corners $corner] * 1e9}]
     }
     set low [tcl::mathfunc::min {*}$times]
