@@ -32,7 +32,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 
 # REPAIR
 # Cells and pins are noted first, so that the nets to route again can be
-# found afterwards.
+# found afterwards. Hold is repaired to 0.1 ns: the cells that a round adds
+# are routed after it, and run r10's last round left -0.245 ns at sign-off
+# from +0.05 in its own view.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -49,7 +51,7 @@ tune_sram_leads $reports/${to}_extracted_leads.txt {}
 repair_design -match_cell_footprint
 buffer_weak_drivers ${to}_extracted
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose
 legalize ${to}_extracted
 
 # Every net of a new, resized or moved cell, and every net whose pins
