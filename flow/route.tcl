@@ -61,7 +61,11 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 # Cells made in the database must come after the incremental start, or the
 # router's callbacks meet nets that it does not know (a crash in
-# addDirtyNet while legalizing).
+# addDirtyNet while legalizing). Signal slew is held to 1.5 ns here and in
+# the extracted rounds, below Liberty's 2.5 ns: in run r11 a nand4_1 drove
+# a root gate's enable with 2.15 ns of slew and 1.9 ns of delay, which left
+# the only setup miss and which no move of the timing repair mended.
+set_max_transition 1.5 [current_design]
 repair_design -match_cell_footprint
 global_route -start_incremental
 buffer_weak_drivers route_global

@@ -48,6 +48,7 @@ remove_fillers
 global_route -start_incremental
 balance_trees $reports/${to}_extracted_balance.txt {}
 tune_sram_leads $reports/${to}_extracted_leads.txt {}
+set_max_transition 1.5 [current_design]
 repair_design -match_cell_footprint
 buffer_weak_drivers ${to}_extracted
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
