@@ -124,9 +124,12 @@ ci:
 # project's own checks. It takes hours, so it runs outside CI.
 handoff: finish views
 
+# Every check runs whatever the ones before it gave; the target fails at
+# the end if any of them failed.
 signoff: handoff
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) || true
-	$(MAKE) backend-checks
-	$(MAKE) top-check
-	$(MAKE) project-checks NETLIST=$(FLOW_OUT)/final.v
-	@grep -E "^SIGNOFF" build/signoff/emr_demod/report.txt 2>/dev/null || true
+	@failed=""; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(MAKE) -k backend-checks || failed="$$failed backend-checks"; \
+	$(MAKE) top-check || failed="$$failed top-check"; \
+	$(MAKE) -k project-checks NETLIST=$(FLOW_OUT)/final.v || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
