@@ -210,14 +210,13 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
 Surviving mutants
 -----------------
 
-On run r10 the sign-off draw (default seed) catches 29 of 30 mutants over
-all modules (one more was proved equivalent) and 16 of 20 in control logic
-with the twelve bench runs. The mutant that survives over all modules,
-``scan_en`` stuck at 0 in the AXI domain's test enable
-(``rtl/emr_demod.sv:80``), came with the S7 change: no bench run raises
-``scan_en``, so no run sees the gates held open by it. A run that holds
-``scan_en`` high and checks that a gated register loads is still to be
-written. The ``backpressure``
+On runs r10 to r12 the sign-off draw (default seed) catches 29 of 30
+mutants over all modules and 16 of 20 in control logic with the twelve
+bench runs. The mutant that survives over all modules, ``scan_en`` stuck at
+0 in the AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the
+S7 change and stays with S8: no bench run raises ``scan_en``, so no run sees
+the gates held open by it. A run that holds ``scan_en`` high and checks that
+a gated register loads is still to be written. The ``backpressure``
 run catches an inverted clock on channel 8's summary gate and a stuck
 ``frame_unsent_kept``, and ``edges`` catches an inverted divider remainder
 bit with a window whose numerators divide exactly. We traced the four that

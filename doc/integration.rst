@@ -26,7 +26,7 @@ Placement
   antenna figures.
 * ``make top-check`` places the abstract and the slow timing model in an
   empty top with a TopMetal2 grid of its own and routes every pin from the
-  die edge. On r5's views and again on r10's it reached 433 of 433 pins and
+  die edge. On the views of r5, r10 and r12 it reached 433 of 433 pins and
   all 55 TopMetal1 supply shapes, with no overflow, no router violation and
   no TM2.bR marker (run record r5 top check).
 
@@ -105,8 +105,8 @@ The block's share is 3% per rail, measured from its TopMetal1 pins (32 mV at
 figure                     value                         run
 =========================  ============================  ==================
 block share, per rail      3%                            specification
-measured, worst rail       0.073% (0.87 mV, VDD)         sign-off run r10
-power it was measured at   54.6 mW (fine-scan workload)  sign-off run r10
+measured, worst rail       0.122% (1.46 mV, VSS)         sign-off run r12
+power it was measured at   55.6 mW (fine-scan workload)  sign-off run r12
 =========================  ============================  ==================
 
 TopMetal2
@@ -137,14 +137,14 @@ Clocks
 ================  ====================  ===========  ====================  ===========
 clock             slow, min to max      slow, mean   fast, min to max      fast, mean
 ================  ====================  ===========  ====================  ===========
-``core_clk``      2.59 to 4.43 ns       2.98 ns      1.08 to 2.00 ns       1.24 ns
-``axi_clk``       2.36 to 3.11 ns       2.76 ns      1.06 to 1.49 ns       1.29 ns
+``core_clk``      2.54 to 3.90 ns       3.17 ns      1.03 to 1.62 ns       1.31 ns
+``axi_clk``       3.18 to 3.34 ns       3.26 ns      1.32 to 1.40 ns       1.35 ns
 ================  ====================  ===========  ====================  ===========
 
-The figures are for rising edges at the register clock pins on r10's
+The figures are for rising edges at the register clock pins on r12's
 database, the range from ``scripts/clock_report.tcl`` and the mean from
 sign-off's port-budget reference. The SRAM clock pins lead their read data
-registers by 0.61 to 0.76 ns at the slow corner.
+registers by 0.64 to 0.77 ns at the slow corner.
 
 Resets
 ------
@@ -338,14 +338,14 @@ load. The difference is the uncertainty and the derates' share, and what is
 left may not exceed 10 ps (rounding and the model's lumped load).
 
 =======================================  ========  =========  ========  =========
-arc (rising data, r10)                   slow      block STA  fast      block STA
+arc (rising data, r12)                   slow      block STA  fast      block STA
 =======================================  ========  =========  ========  =========
-``fe_sample[100]`` setup                 -1.518    -1.152     -0.653    -0.383
-``fe_sample[100]`` hold                  1.595     1.811      0.682     0.802
-``mcu_rec_data[40]`` clock to output     5.006     5.257      2.018     2.119
-``s_axi_wdata[7]`` setup                 -1.592    -1.001     -0.854    -0.366
-``s_axi_wdata[7]`` hold                  1.675     1.916      0.884     1.022
-``s_axi_rdata[7]`` clock to output       3.855     4.048      1.713     1.799
+``fe_sample[100]`` setup                 -1.857    -1.470     -0.784    -0.507
+``fe_sample[100]`` hold                  1.935     2.173      0.814     0.942
+``mcu_rec_data[40]`` clock to output     3.617     3.798      1.499     1.574
+``s_axi_wdata[7]`` setup                 -1.931    -1.328     -0.808    -0.323
+``s_axi_wdata[7]`` hold                  2.014     2.267      0.838     0.973
+``s_axi_rdata[7]`` clock to output       4.038     4.241      1.665     1.749
 =======================================  ========  =========  ========  =========
 
 All figures are in ns. After the uncertainty and the derates are taken off,
@@ -356,7 +356,7 @@ has its register at the edge.
 Power
 -----
 
-Power of the three bench workloads on r10's final netlist with its extracted
+Power of the three bench workloads on r12's final netlist with its extracted
 parasitics, at the typical corner (1.20 V, 25 C), from ``make power-split``
 after ``power-ratios``. The figures are in mW. "Clock" is the dynamic power of
 the clock network: tree buffers and delay cells, clock gates and the clock
@@ -369,13 +369,13 @@ search and 15% for coarse search.
 =============  ======  ======  ============  ===========  =========  ===========================
 workload       total   SRAMs   cells, clock  cells, rest  leakage    cells against fine scan
 =============  ======  ======  ============  ===========  =========  ===========================
-fine scan      55.43   35.37   11.64         8.41         0.010      100%
-hover search   8.44    2.44    3.81          2.17         0.010      29.9% (at most 40%)
-coarse search  4.42    0.76    2.52          1.14         0.010      18.3% (at most 15%, missed)
+fine scan      56.40   35.37   12.35         8.67         0.010      100%
+hover search   8.77    2.44    4.08          2.25         0.010      30.1% (at most 40%)
+coarse search  4.66    0.76    2.71          1.18         0.010      18.6% (at most 15%, missed)
 =============  ======  ======  ============  ===========  =========  ===========================
 
-Sign-off's own power check reads 54.6 mW for fine scan on the same database
-(run r10). Coarse search misses its bound: 1.24 of its 3.66 mW of
+Sign-off's own power check reads 55.6 mW for fine scan on the same database
+(run r12). Coarse search misses its bound: 1.35 of its 3.90 mW of
 standard-cell power is the full-rate clock trunk and the free-running
-registers' branch, and 0.84 mW the gated delay cells below the clock gates
-(``runs/r10_closure.rst``).
+registers' branch, and 0.91 mW the gated buffers below the clock gates
+(``runs/r11_closure.rst``).

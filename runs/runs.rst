@@ -291,3 +291,43 @@ included). A record of each run that decided something is beside this table.
      - --
      - --
      - ``r10_closure.rst``
+   * - s9
+     - 33a5dbb, r10's scan database, flow after 1a9ee61 (one buffer for each macro-row side below a gate)
+     - cts, then a global route probe
+     - -0.078 (cts)
+     - -0.149
+     - -0.004
+     - --
+     - --
+     - --
+     - ``r11_closure.rst``
+   * - r11
+     - 1a9ee61 (two-stage synchronizer, S8), flow of 11e4e22, ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run`` (SIGNOFF FAIL: slack, and three stale pending rows)
+     - -0.636 (sign-off and flow), 4 endpoints
+     - -1.06
+     - +0.073 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,666 / 702,167
+     - ``r11_closure.rst``
+   * - e11
+     - 1a9ee61, r11's first extracted round, one more round with signal slew held to 1.5 ns
+     - route (extracted, own extraction)
+     - -0.122
+     - --
+     - +0.087 (fast)
+     - 0
+     - --
+     - --
+     - ``r11_closure.rst``
+   * - r12
+     - 1a9ee61, flow of 90217e0, ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run`` (every design check passes; fails on the stale slack row and on r10's record), then ``--record`` with that row removed (SIGNOFF PASS)
+     - +0.049 (sign-off), +0.097 (flow)
+     - 0.0
+     - +0.062 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,714 / 703,370
+     - ``r11_closure.rst``

@@ -10,16 +10,20 @@ position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 
 ![routed block](runs/emr_demod_layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-RTL was frozen at commit `08bbbe5` and changed once since, at `33a5dbb`, for
-sign-off's setup check (doc/specification.rst, RTL freeze; review finding
-S7). The table gives the latest figure of each target and the run that made
-it (`runs/runs.rst`). Layout figures come from run r10, `make signoff` in an
-empty build folder of a clean clone at commit `03ed820`. Its full
-`signoff run` ended SIGNOFF FAIL (crossings, and figures against r5's
-record); run again on the same database with `--record`, which wrote
-`runs/signoff.csv`, and with the crossings fault listed in
-`signoff/pending`, it ended SIGNOFF OPEN. The picture is r10's routed
+The design is **not signed off**, and release 1.0 has not been made. Every
+check of the `signoff` command passes on run r12, but two of the project's
+own checks miss their targets: coarse-search power and the `core_clk` skew
+target. The RTL was frozen at commit `08bbbe5` and changed twice since, for
+sign-off's setup check at `33a5dbb` (review finding S7) and for its
+crossings check at `1a9ee61` (finding S8; doc/specification.rst, RTL
+freeze). The table gives the latest figure of each target and the run that
+made it (`runs/runs.rst`). Layout figures come from run r12, `make signoff`
+in an empty build folder of a clean clone at commit `90217e0`. Its full
+`signoff run` passed every check of the design and ended SIGNOFF FAIL on two
+items that do not judge it: a pending row for slack that nothing failed
+under any more, and the figures recorded from r10. Run again on the same
+database with that row removed and `--record`, which wrote
+`runs/signoff.csv`, it ended SIGNOFF PASS. The picture is r12's routed
 layout.
 
 | target | requirement | measured | run |
@@ -27,28 +31,29 @@ layout.
 | bins per channel | 6 to 8 | 8 | bench `workload` |
 | bin updates per sample period | 16 x BINS = 128 | 128 | bench `workload` |
 | latency, last sample to last channel record | at most 144 cycles | 136 | bench `workload` |
-| core_clk setup, slow corner, extracted | met at 6.944 ns | -1.779 ns, 27 of 11,538 endpoints (typical +1.153, fast +1.843) | r10 sign-off |
-| hold, every corner and mode | met | -0.245 ns (fast), 15 scan paths in the records unit | r10 sign-off |
-| flow's extraction against sign-off | within 0.139 ns (setup), 0.025 ns (hold) | -1.779 against -1.7786 ns, -0.245 against -0.2454 ns | r10 |
-| clock-pin slew, typical corner | at most 150 ps | 142 ps | r10 sign-off |
-| port skew | at most 0.5 ns | 1.447 ns (core_clk), 0.401 ns (axi_clk) | r10 sign-off |
-| slew, load and fanout | within Liberty's limits | 9 slew, 1 load and 1 fanout misses | r10 sign-off |
-| reset synchronizers (crossings) | first stage feeds one flop | fails: the gate hold copy also takes the first stage | r10 sign-off |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | r10 |
-| DRC and LVS (kit decks) | clean | pass | r10 sign-off |
-| static IR drop | at most 3% per rail | 0.073% | r10 sign-off |
-| power, fine-scan workload | reported | 54.6 mW (34.8 mW in the SRAMs, 7.9 mW clock) | r10 sign-off |
-| coarse / fine standard-cell power | at most 15% | 18.3% | r10, own check |
-| hover / fine standard-cell power | at most 40% | 29.9% | r10, own check |
-| flops behind clock gates | at least 90% | 99.5% | r10, own check |
-| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | 1.838 ns, 0.747 ns | r10, own check |
-| SRAM clock lead over read registers | 0.3 to 0.8 ns slow, positive fast | 0.61 to 0.76 ns slow, 0.26 to 0.31 ns fast | r10, own check |
-| TopMetal2 | none | none | r10, own check |
-| abstract at an empty top | placed and routed clean | 433 of 433 pins, no overflow, no violation, no TM2.bR marker | r10, own check |
-| placed cells | about 32,000 | 40,940 (tree, repair and hold buffers included), 28,651 synthesized | r10 sign-off |
-| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, core 1946.88 x 1145.34 um, 53.0% start, 63.7% final | r10 |
-| coverage | at least 90% | 99.3% lines, 96.4% branches | r10 sign-off |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | r10 sign-off |
+| core_clk setup, slow corner, extracted | met at 6.944 ns | +0.049 ns (typical +1.334, fast +2.038) | r12 sign-off |
+| hold, every corner and mode | met | +0.062 ns (fast) | r12 sign-off |
+| flow's extraction against sign-off | within 0.139 ns (setup), 0.025 ns (hold) | +0.097 against +0.049 ns, +0.062 against +0.062 ns | r12 |
+| clock-pin slew, typical corner | at most 150 ps | 69 ps | r12 sign-off |
+| port skew | at most 0.5 ns | 0.231 ns (core_clk), 0.080 ns (axi_clk) | r12 sign-off |
+| slew, load and fanout | within Liberty's limits | no miss | r12 sign-off |
+| reset synchronizers (crossings) | first stage feeds one flop | pass | r12 sign-off |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | r12 |
+| DRC and LVS (kit decks) | clean | pass | r12 sign-off |
+| static IR drop | at most 3% per rail | 0.122% (VSS) | r12 sign-off |
+| power, fine-scan workload | reported | 55.6 mW (34.8 mW in the SRAMs, 8.6 mW clock) | r12 sign-off |
+| coarse / fine standard-cell power | at most 15% | 18.6% (missed) | r12, own check |
+| hover / fine standard-cell power | at most 40% | 30.1% | r12, own check |
+| flops behind clock gates | at least 90% | 99.5% | r12, own check |
+| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | 1.362 ns (missed), 0.157 ns | r12, own check |
+| SRAM clock lead over read registers | 0.3 to 0.8 ns slow, positive fast | 0.64 to 0.77 ns slow, 0.27 to 0.32 ns fast | r12, own check |
+| test enables on their built tree | every gate | 128 of 128 | r12, own check |
+| TopMetal2 | none | none | r12, own check |
+| abstract at an empty top | placed and routed clean | 433 of 433 pins, no overflow, no violation, no TM2.bR marker | r12, own check |
+| placed cells | about 32,000 | 40,714 (tree, repair and hold buffers included), 28,793 synthesized | r12 sign-off |
+| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, core 1946.88 x 1145.34 um, 53.0% start, 63.5% final | r12 |
+| coverage | at least 90% | 99.3% lines, 96.5% branches | r12 sign-off |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | r12 sign-off |
 
 ## What is closed and what is open
 
@@ -56,7 +61,7 @@ Closed:
 
 - Specification, interface, review table and integration notes (`doc/`).
 - Reference model and bench: all twelve runs pass, with 99.3% of lines and
-  96.4% of branches covered.
+  96.5% of branches covered.
 - RTL at full size (BINS = 8).
 - The whole flow from RTL to GDS and the hand-off views (GDS, LEF, Liberty at
   the slow and fast corners, netlist, SPEF at the maximum and minimum RC
@@ -65,50 +70,40 @@ Closed:
   (`check_abstract`, and `compare_liberty` against the block's own timing:
   within 1 ps once uncertainty and derates are taken off) and the abstract
   is placed and routed in an empty top (`make top-check`).
-- The flow's extraction and repair use sign-off's corner scales, and its
-  figures agree with sign-off's on r10.
-- Port buffers stand at their pins; the output buffers no longer miss load.
-- The routed block (r10): no overflow, no router or antenna violation, DRC,
-  LVS, equivalence with the RTL, gate-level simulation, IR drop and power
-  pass in the full `signoff run`.
-- The project's own checks on r10: hold cells on SRAM inputs, gated flops,
-  no TopMetal2, utilization, scan shift on the final netlist, the four-state
-  reset check in Icarus, the abstract at an empty top. Each check's
-  self-test rejects its planted fault on r10's database (`make
-  backend-selftests project-selftests top-check-selftest
-  selftest-power-split`).
+- Every check of the `signoff` command on r12: setup and hold at every
+  corner and mode, port skew, clock slew, electrical limits, crossings,
+  DRC, LVS, equivalence, the RTL comparison, gate-level simulation, IR drop,
+  power, routing, antennas, the bench, coverage and mutants. The flow's own
+  final report agrees with sign-off within 0.05 ns.
+- The project's own checks on r12: hold cells on SRAM inputs, gated flops,
+  no TopMetal2, utilization, the test-enable tree, scan shift on the final
+  netlist, the four-state reset check in Icarus, the abstract at an empty
+  top, the hover-search power ratio. Each check's self-test rejects its
+  planted fault on r12's database (`make backend-selftests
+  project-selftests top-check-selftest selftest-power-split`).
 
-Open (each stands in `signoff/pending`; record `runs/r10_closure.rst`):
+Open (each stands in `signoff/pending`; records `runs/r10_closure.rst` and
+`runs/r11_closure.rst`):
 
-- Crossings: each reset synchronizer's first stage feeds the second stage
-  and the copy that holds the clock gates open in reset. The copy came with
-  the S7 change, and sign-off's structure rule rejects it.
-- Setup at the slow corner misses by 1.779 ns on 27 endpoints. The worst
-  path runs from the gate hold flop to a root gate's test enable, through
-  3 ns of hold delay that repair put at the flop's output and a `buf_1`
-  that repair left driving 0.45 pF in the test-enable tree.
-- Hold misses by 0.245 ns (fast) and port skew is 1.447 ns on `core_clk`:
-  the records unit's channel branches read up to 1.8 ns later on routed
-  wires than on the placement estimates they were balanced on. The own clock
-  report misses its skew targets for the same reason.
-- Electrical: the test-enable tree's `buf_1` (load and slew) and a clock
-  buffer with 32 loads below a delay chain, which the flow's clock net
-  search did not follow. The flow after r10 follows delay cells and splits
-  the nets again after the port-register tuning; on r10's scan database that
-  leaves no clock net over 8 loads at the clock tree stage, but it has not
-  been routed.
-- Coarse search takes 18.3% of fine-scan standard-cell power against 15%
-  (21.9% in r5): 1.24 of its 3.66 mW is full-rate clock and 0.84 mW the
-  gated delay cells below the clock gates.
+- Coarse search takes 18.6% of fine-scan standard-cell power against 15%:
+  1.35 of its 3.90 mW is full-rate clock (the trunk to the root gates and
+  the branch to the 26 free-running registers) and 0.91 mW the gated
+  buffers below the clock gates. One of the three attempts that the plan
+  allows has been made (r10, 21.9% to 18.3%).
+- The `core_clk` skew target of 0.80 ns at the slow corner is missed at
+  1.362 ns. 98% of the registers lie within 0.7 ns; the late end is the
+  register block's SB data registers on both sides of an SRAM row.
+  Sign-off's port skew (0.231 ns against 0.5) and hold pass.
 - One mutant survives over all modules (`scan_en` stuck at 0 in the AXI
   domain's test enable; no bench run raises `scan_en`), and four in control
   logic change no output (doc/design_review.rst, Surviving mutants).
-- Release 1.0 waits for closure.
+- Release 1.0 waits for the two misses above: closed, or standing after
+  three recorded attempts each. `signoff run --release` has not been run.
 
 The records of these runs and of the trials that led to them are in
-`runs/r7_clock_branches.rst` and `runs/r10_closure.rst`; r5's state is in
-`runs/r5_trees_and_repair.rst`, `runs/r5_power_split.rst` and
-`runs/r5_top_check.rst`.
+`runs/r7_clock_branches.rst`, `runs/r10_closure.rst` and
+`runs/r11_closure.rst`; r5's state is in `runs/r5_trees_and_repair.rst`,
+`runs/r5_power_split.rst` and `runs/r5_top_check.rst`.
 
 ## Building and testing
 
@@ -132,7 +127,7 @@ on the placed database.
 | `make finish` | clock trees, routing with two rounds of repair on extracted parasitics, fill, the final database and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own corner), netlist, SPEF at the maximum and minimum RC corners, SDC of each mode, with the abstract check and the comparison of the models with the block's own timing |
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
-| `make signoff` | everything above, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, top check, scan shift, four-state, power ratios and the power split) |
+| `make signoff` | everything above, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios and the power split); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
