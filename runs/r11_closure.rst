@@ -171,7 +171,7 @@ trunk ``buf_8`` above the root gates                   22     588
 delay cells (``dlygate4sd3_1``) for free-running regs  46     287
 ``buf_1`` steps for free-running registers             39     102
 SRAM tap buffers on full-rate nets                     26     115
-free-running registers' clock pins                     26     131
+free-running registers, whole cells                    26     131
 =====================================================  =====  ======
 
 The delay cells that bring the 13 free-running ``core_clk`` registers (the
