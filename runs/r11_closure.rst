@@ -1,5 +1,5 @@
-r11 and r12: synchronizer, test-enable tree and clock trees across macro rows
-=============================================================================
+r11 to r13: synchronizer, test-enable tree and clock trees across macro rows
+============================================================================
 
 r11 is ``make signoff`` in an empty build folder of a clean clone at commit
 ``11e4e22``. It carries three changes from r10's closure record.
@@ -183,6 +183,21 @@ free-running registers at their own arrival would save most of the 0.39 mW
 (about 16.7% of fine scan), but moves their paths' hold into the data
 paths, and the phase counter's fanout toggles every cycle. That is the
 candidate for the second attempt; it was not tried.
+
+r13
+---
+
+r13 is ``make signoff`` once more, in an empty build folder of a clean
+clone at ``54e8db2`` (r12's flow, the pending list without the slack row,
+and the make target that runs every check). Every figure of its sign-off
+run equals r12's, the record against r12's ``runs/signoff.csv`` included,
+and the run ended::
+
+    SIGNOFF PASS emr_demod: 29 passed; not applicable: lock, frozen, rebuilt,
+    levels, faults
+
+The target then ran every own check and failed at the end on the two
+misses above (``make signoff: failed: backend-checks project-checks``).
 
 Not checked: ``signoff run --release``, since the two own checks above
 miss. No ECO was made on r12's database.

@@ -331,3 +331,13 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,714 / 703,370
      - ``r11_closure.rst``
+   * - r13
+     - 1a9ee61, flow of 90217e0, ``make signoff`` in an empty build folder of a clean clone at 54e8db2
+     - full ``signoff run``: SIGNOFF PASS (29 checks, the record against r12's included); own checks fail on clock skew and power ratios
+     - +0.049 (sign-off), +0.097 (flow)
+     - 0.0
+     - +0.062 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,714 / 703,370
+     - ``r11_closure.rst``

@@ -23,8 +23,10 @@ in an empty build folder of a clean clone at commit `90217e0`. Its full
 items that do not judge it: a pending row for slack that nothing failed
 under any more, and the figures recorded from r10. Run again on the same
 database with that row removed and `--record`, which wrote
-`runs/signoff.csv`, it ended SIGNOFF PASS. The picture is r12's routed
-layout.
+`runs/signoff.csv`, it ended SIGNOFF PASS. Run r13, `make signoff` in an
+empty build folder of a clean clone at `54e8db2` (no change to the flow),
+reproduced every figure and ended SIGNOFF PASS in one run; its own checks
+failed on the two misses. The picture is r12's routed layout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
