@@ -258,7 +258,22 @@ proc tune_sram_leads {report update} {
       set lead [sram_lead $registers $pin]
       incr moves
     }
+    # A delay cell takes 0.7 ns or more of excess lead, a buf_2 less, and a
+    # delay cell never drives the pins itself.
+    set last {}
     while {$lead > 0.8 && $moves < 4} {
+      set index 0
+      while {[$block findInst [$tap getName]_trim_$index] ne "NULL"} {
+        incr index
+      }
+      lassign [$pin getAvgXY] found x y
+      set last [expr {$lead - 0.5 > 0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+      buffer_net [$pin getNet] $last [$tap getName]_trim_$index $x $y
+      uplevel #0 $update
+      set lead [sram_lead $registers $pin]
+      incr moves
+    }
+    if {[string match {*dlygate*} $last]} {
       set index 0
       while {[$block findInst [$tap getName]_trim_$index] ne "NULL"} {
         incr index
@@ -267,7 +282,6 @@ proc tune_sram_leads {report update} {
       buffer_net [$pin getNet] sg13g2_buf_2 [$tap getName]_trim_$index $x $y
       uplevel #0 $update
       set lead [sram_lead $registers $pin]
-      incr moves
     }
     puts $handle [format "%-28s %8.3f %8.3f %6d" [$macro getName] $before $lead $moves]
   }
@@ -337,6 +351,119 @@ proc subtree_root {iterm} {
   return $net
 }
 
+# Whether a clock net runs at full rate: no clock gate above it.
+proc is_full_rate {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {![is_tree_cell $cell]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 1
+}
+
+# Registers that hang alone on a net which also reaches gates would each get
+# a delay chain of their own (run r12: 90 registers, 344 chain cells, 18 of
+# them at full rate with 83 cells that took 0.39 mW of coarse search's
+# 3.90). Neighbours on the same net, at most 8 and within 80 um of each
+# other, share one chain instead: a buf_2 at their centre drives them from a
+# net of their own, and the chain goes in front of its input. Full-rate
+# registers may share across the trunk's nets, which reach them within a
+# few tens of ps of each other, and within 160 um: the sequencer's phase
+# counter, strobe and bank registers hang on five trunk nets.
+proc group_pin_branches {branches handle} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clusters {}
+  set result {}
+  dict for {key members} $branches {
+    lassign $key clock kind root
+    if {$kind ne "pin"} {
+      dict set result $key $members
+      continue
+    }
+    set net [$root getNet]
+    lassign [pin_xy $root] x y
+    set placed 0
+    if {[is_full_rate $net]} {
+      set group_key [list $clock [$net getName] full]
+      set span [expr {160 * $dbu}]
+      foreach existing [dict keys $clusters] {
+        if {[lindex $existing 0] eq $clock && [lindex $existing 2] eq "full"} {
+          set group_key $existing
+          break
+        }
+      }
+    } else {
+      set group_key [list $clock [$net getName] gated]
+      set span [expr {80 * $dbu}]
+    }
+    set list [expr {[dict exists $clusters $group_key] ? [dict get $clusters $group_key] : {}}]
+    set index 0
+    foreach cluster $list {
+      lassign $cluster items x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {[llength $items] < 8 && $nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+        lappend items [list $key $members $x $y]
+        lset list $index [list $items $nx0 $ny0 $nx1 $ny1]
+        set placed 1
+        break
+      }
+      incr index
+    }
+    if {!$placed} {
+      lappend list [list [list [list $key $members $x $y]] $x $y $x $y]
+    }
+    dict set clusters $group_key $list
+  }
+  set serial 0
+  set grouped 0
+  dict for {net_key list} $clusters {
+    lassign $net_key clock net_name
+    foreach cluster $list {
+      # A full-rate group takes its clock from the net of its first register.
+      set net_name [[lindex [lindex [lindex $cluster 0] 0] 0 2] getNet]
+      set net_name [$net_name getName]
+      set items [lindex $cluster 0]
+      if {[llength $items] < 2} {
+        lassign [lindex $items 0] key members
+        dict set result $key $members
+        continue
+      }
+      lassign [centre [lmap item $items {list {} [lindex $item 2] [lindex $item 3]}]] x y
+      set name branch_group_[incr serial]
+      set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+      $drive setLocation $x $y
+      $drive setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      set all {}
+      foreach item $items {
+        lassign $item key members
+        set pin [lindex $key 2]
+        $pin disconnect
+        $pin connect $output
+        lappend all {*}$members
+      }
+      [$drive findITerm A] connect [$block findNet $net_name]
+      [$drive findITerm X] connect $output
+      dict set result [list $clock pin [$drive findITerm A]] $all
+      incr grouped [llength $items]
+      puts $handle [format "group %-12s %-9s %2d registers on %s" $name $clock [llength $items] $net_name]
+    }
+  }
+  puts $handle "registers alone on a net with gates, grouped to share a chain: $grouped in $serial groups"
+  return $result
+}
+
 proc balance_gate_branches {report} {
   set block [ord::get_db_block]
   set chain_master sg13g2_dlygate4sd3_1
@@ -366,6 +493,7 @@ proc balance_gate_branches {report} {
     set times [lsort -real $times]
     dict set targets $clock [lindex $times [expr {int(0.95 * [llength $times])}]]
   }
+  set branches [group_pin_branches $branches $handle]
 
   # Rounds of delay cells, then finer buffer steps, each on the present
   # parasitics. Each chain stands where the subtree's root is driven and
@@ -682,4 +810,235 @@ proc split_gate_sides {report {minimum 4}} {
   close $handle
   puts [read [open $report]]
   return $made
+}
+
+# SKEW ON EXTRACTED PARASITICS
+# The branches are balanced on placement estimates, and some end far from
+# the rest once routed (run r12: the register block's SB data registers at
+# 3.67 to 3.90 ns across u_sb_s, lane 0's product registers from 2.54 ns,
+# while 98% of the core_clk registers lay within 2.80 to 3.49 ns). On the
+# extracted parasitics of a routed round, each leaf net whose registers lie
+# more than $half ns from their clock's median arrival at the slow corner is
+# brought back by the cells of its own branch:
+# - late: a balance cell above it (branch_delay_*) goes, where every register
+#   below that cell stays within the band; then the leaf net's registers move
+#   up to the net above, where that net then drives at most 8 pins and the
+#   leaf's driver is a tree buffer (never a gate or an SRAM tap).
+# - early: buf_2 steps at the leaf net's driver, about 0.12 ns each, at most
+#   three, where no register of the net then passes the upper edge.
+# The arrivals are kept by bookkeeping (the delay of each cell removed or
+# added) within the pass; the repair and the next round's extraction see
+# the result.
+proc registers_below {inst arrivals} {
+  set found {}
+  set queue {}
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      lappend queue [$out getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[dict exists $arrivals $load]} {
+        lappend found $load
+        continue
+      }
+      set cell [$load getInst]
+      if {[is_tree_cell $cell] || [string match {sg13g2_*lgcp_*} [[$cell getMaster] getName]]} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_delay {inst} {
+  set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
+  return [expr {[arrival "[$inst getName]/$output" slow] - [arrival "[$inst getName]/$input" slow]}]
+}
+
+# A tree buffer leaves the design and its loads join the net that drove it.
+# remove_buffers stops with GRT-0703 on routed nets during an incremental
+# global route, so the cell goes in the database, and the wires of the
+# joined net go with it so that the router draws it again.
+proc remove_tree_cell {cell} {
+  set above [[$cell findITerm A] getNet]
+  set below [[$cell findITerm X] getNet]
+  if {[$above getWire] ne "NULL"} {
+    odb::dbWire_destroy [$above getWire]
+  }
+  set loads {}
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $above
+  }
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $below
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc trim_branch_skew {report {half 0.35}} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  set arrivals {}
+  set clock_of {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match {sg13g2_*lgcp_*} [$master getName]]} continue
+      dict set arrivals $iterm [expr {[dict get $corners slow] * 1e9}]
+      dict set clock_of $iterm $clock
+    }
+  }
+  set medians {}
+  foreach clock [lsort -unique [dict values $clock_of]] {
+    set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
+    dict set medians $clock [lindex $times [expr {[llength $times] / 2}]]
+    puts $handle [format "before: %-8s %5d registers, %.3f to %.3f ns, median %.3f ns" $clock [llength $times] \
+      [lindex $times 0] [lindex $times end] [dict get $medians $clock]]
+  }
+  set leaves {}
+  dict for {iterm time} $arrivals {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  set removed 0
+  set moved 0
+  set steps 0
+
+  # Late leaf nets, latest first.
+  set order [lsort -real -decreasing -index 1 [lmap {name pins} $leaves \
+    {list $name [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]}]]
+  foreach entry $order {
+    set pins [dict get $leaves [lindex $entry 0]]
+    set clock [dict get $clock_of [lindex $pins 0]]
+    set high [expr {[dict get $medians $clock] + $half}]
+    set low [expr {[dict get $medians $clock] - $half}]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+    if {$latest <= $high} continue
+    # Balance cells above the leaf net.
+    set net [[lindex $pins 0] getNet]
+    while {$latest > $high && $net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set input [$cell findITerm [expr {[$cell findITerm A] ne "NULL" ? "A" : "CLK"}]]
+      if {$input eq "NULL"} break
+      set above [$input getNet]
+      if {[string match {branch_delay_*} [$cell getName]] && [sink_count $above] - 1 + [sink_count $net] <= 8} {
+        set delay [cell_delay $cell]
+        set below [registers_below $cell $arrivals]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
+        if {$earliest - $delay >= $low} {
+          set name [$cell getName]
+          remove_tree_cell $cell
+          foreach pin $below {
+            dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
+          }
+          set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+          puts $handle [format "late  %-56s removed %s (%.3f ns, %d registers below)" [lindex $entry 0] $name $delay [llength $below]]
+          incr removed
+          set net [[lindex $pins 0] getNet]
+          continue
+        }
+      }
+      set net $above
+    }
+    # The leaf's registers up one net, twice at most.
+    foreach round {1 2} {
+      if {$latest <= $high} break
+      set net [[lindex $pins 0] getNet]
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sram_tap_*} [$cell getName]]} break
+      set above [[$cell findITerm A] getNet]
+      if {[llength [$above getBTerms]] || [sink_count $above] - 1 + [sink_count $net] > 8} break
+      set delay [cell_delay $cell]
+      set below [registers_below $cell $arrivals]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
+      if {$earliest - $delay < $low} break
+      set name [$cell getName]
+      remove_tree_cell $cell
+      foreach pin $below {
+        dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
+      }
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+      puts $handle [format "late  %-56s moved up past %s (%.3f ns, %d registers)" [lindex $entry 0] $name $delay [llength $below]]
+      incr moved
+    }
+  }
+
+  # Early leaf nets, earliest first. A leaf net that also drives gates or
+  # tree cells is left alone.
+  set serial 0
+  while {[$block findInst skew_step_$serial] ne "NULL"} {
+    incr serial
+  }
+  set leaves {}
+  dict for {iterm time} $arrivals {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  set order [lsort -real -index 1 [lmap {name pins} $leaves \
+    {list $name [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]}]]
+  foreach entry $order {
+    set pins [dict get $leaves [lindex $entry 0]]
+    set clock [dict get $clock_of [lindex $pins 0]]
+    set high [expr {[dict get $medians $clock] + $half}]
+    set low [expr {[dict get $medians $clock] - $half}]
+    set earliest [lindex $entry 1]
+    if {$earliest >= $low} break
+    set net [[lindex $pins 0] getNet]
+    if {[sink_count $net] != [llength $pins]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+    set count [expr {min(3, int(ceil(($low - $earliest) / 0.12)), int(floor(($high - $latest) / 0.12)))}]
+    if {$count < 1} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [pin_xy $driver] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [buffer_net $net sg13g2_buf_2 skew_step_$serial $x $y]
+      incr serial
+    }
+    foreach pin $pins {
+      dict set arrivals $pin [expr {[dict get $arrivals $pin] + 0.12 * $count}]
+    }
+    puts $handle [format "early %-56s %d buf_2 steps (%.3f ns early, %d registers)" [lindex $entry 0] $count \
+      [expr {$low - $earliest}] [llength $pins]]
+    incr steps $count
+  }
+  foreach clock [dict keys $medians] {
+    set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
+    puts $handle [format "after (by bookkeeping): %-8s %.3f to %.3f ns" $clock [lindex $times 0] [lindex $times end]]
+  }
+  puts $handle "balance cells removed $removed, leaf drivers removed $moved, buf_2 steps added $steps"
+  close $handle
+  puts [read [open $report]]
 }

@@ -229,14 +229,25 @@ dict for {key pins} $sram_taps {
   [$tap findITerm A] connect [lindex $best 1]
   estimate_parasitics -placement
 
-  # A lead well over the target is trimmed with buffers in front of the pins.
+  # A lead well over the target is trimmed with cells in front of the pins:
+  # a delay cell for each 0.7 ns over, buf_2 steps for the rest. The SB
+  # SRAMs' taps hang on full-rate nets, where run r12 strung twelve buf_2
+  # steps before each (0.1 mW of coarse search) for a lead of 1.25 ns. The
+  # last cell before the pins is a buf_2, since a delay cell's drive is weak.
   set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
   set step 0
+  set last sg13g2_buf_8
   while {$lead > $target_lead + 0.15 && $step < 6} {
-    set tap_net [buffer_net $tap_net sg13g2_buf_2 ${tap_name}_trim_$step $pin_x $pin_y]
+    set last [expr {$lead - $target_lead > 0.7 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set tap_net [buffer_net $tap_net $last ${tap_name}_trim_$step $pin_x $pin_y]
     estimate_parasitics -placement
     set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
     incr step
+  }
+  if {[string match {*dlygate*} $last]} {
+    set tap_net [buffer_net $tap_net sg13g2_buf_2 ${tap_name}_trim_$step $pin_x $pin_y]
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [arrival [pin_name [lindex $pins 0]] slow]}]
   }
   puts $handle [format "%-28s %-10s %8d %8.3f %8.3f  %s, lead %.3f ns" [$inst getName] $net_name \
     [llength $registers] $register_arrival [expr {$register_arrival - $lead}] [[lindex $best 1] getName] $lead]

@@ -48,6 +48,7 @@ remove_fillers
 global_route -start_incremental
 balance_trees $reports/${to}_extracted_balance.txt {}
 tune_sram_leads $reports/${to}_extracted_leads.txt {}
+trim_branch_skew $reports/${to}_extracted_skew.txt
 set_max_transition 1.5 [current_design]
 repair_design -match_cell_footprint
 buffer_weak_drivers ${to}_extracted
