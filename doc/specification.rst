@@ -604,7 +604,12 @@ Everything above the root gates runs at full rate, so that part carries no
 delay: the tree builder's own latency balancing is off, and each gated
 branch is brought to its clock's target arrival by delay cells below its own
 gate, where they stop with the branch. Only the free-running registers
-(sample timer, slot counters, synchronizers) get full-rate delay cells.
+(sample timer, slot counters, synchronizers) get full-rate delay cells, and
+neighbours share one chain behind a ``buf_2``: registers that hang alone on a
+net which also reaches gates, at most eight within 80 um (160 um for
+full-rate ones, across the trunk's nets). An SRAM clock tap whose lead over
+its read data registers is too long is trimmed with a delay cell for each
+0.7 ns and ``buf_2`` steps for the rest.
 Every port register is held within 0.3 ns of its clock's mean arrival over
 the port registers, inside sign-off's 0.5 ns.
 
@@ -614,6 +619,12 @@ each of them. Otherwise its leaf clusters mix the two sides, and their wires
 detour round the macros. In run r10 such wires put the registers of a
 records channel up to 1 ns apart on routed wires, which placement estimates
 did not show.
+
+Each repair round on extracted parasitics after routing brings back the
+leaf nets whose registers lie more than 0.35 ns from their clock's median
+arrival at the slow corner: above a late leaf net a balance cell or the
+leaf's own driver goes, where no register below it then falls under the
+band, and an early leaf net gets ``buf_2`` steps at its driver.
 
 The skew of a tree is the spread of its register clock arrivals at the slow
 corner, SRAMs aside:

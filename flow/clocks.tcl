@@ -1042,3 +1042,62 @@ proc trim_branch_skew {report {half 0.35}} {
   close $handle
   puts [read [open $report]]
 }
+
+# TRUNK SIZE
+# The tree builder gives every trunk level a buf_8. In coarse search the
+# trunk took 0.65 mW in run r12, and a third of it was the buf_8 cells' own
+# internal power (10.6 to 11.5 uW each at 144 MHz, typical corner), which a
+# buf_4 about halves. A full-rate buf_8 whose net carries at most $limit pF
+# on placement estimates becomes a buf_4; the heavier nets keep the buf_8.
+proc net_capacitance {net} {
+  utl::redirectStringBegin
+  report_net -digits 4 [$net getName]
+  set text [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+    fail "no capacitance reported for [$net getName]"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+proc size_trunk {report {limit 0.12}} {
+  set block [ord::get_db_block]
+  set smaller [[ord::get_db] findMaster sg13g2_buf_4]
+  set handle [open $report w]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK" || ![is_full_rate $input]} continue
+    set load [net_capacitance $output]
+    if {$load <= $limit} {
+      $inst swapMaster $smaller
+      incr swapped
+      puts $handle [format "%-40s %.4f pF  buf_4" [$inst getName] $load]
+    } else {
+      incr kept
+      puts $handle [format "%-40s %.4f pF  buf_8 kept" [$inst getName] $load]
+    }
+  }
+  puts $handle "full-rate buf_8 made buf_4: $swapped, kept: $kept"
+  close $handle
+  puts [read [open $report]]
+}
+
+# A full-rate SRAM tap that drives a single trim cell needs no buf_8.
+proc size_full_rate_taps {report} {
+  set block [ord::get_db_block]
+  set smaller [[ord::get_db] findMaster sg13g2_buf_2]
+  set handle [open $report a]
+  foreach tap [$block getInsts] {
+    if {![string match {sram_tap_*} [$tap getName]] || [string match {*_trim_*} [$tap getName]]} continue
+    if {[[$tap getMaster] getName] ne "sg13g2_buf_8" || ![is_full_rate [[$tap findITerm A] getNet]]} continue
+    set output [[$tap findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    $tap swapMaster $smaller
+    puts $handle [format "%-40s drives one trim cell  buf_2" [$tap getName]]
+  }
+  close $handle
+}
