@@ -219,9 +219,9 @@ the gates held open by it. A run that holds ``scan_en`` high and checks that
 a gated register loads is still to be written. The ``backpressure``
 run catches an inverted clock on channel 8's summary gate and a stuck
 ``frame_unsent_kept``, and ``edges`` catches an inverted divider remainder
-bit with a window whose numerators divide exactly. We traced the four that
-survive in control logic and found no input sequence that changes an
-output, so they stay listed rather than tested:
+bit with a window whose numerators divide exactly. The four that survive in control logic were traced, and no
+input sequence was found that changes an output, so they stay listed
+rather than tested:
 
 .. list-table::
    :header-rows: 1

@@ -330,7 +330,7 @@ uncertainty nor its 5% derates, which the top applies itself. Note that the
 setup and hold arcs take no cell derate at the top, so the block's share of
 variation must be added there as margin: about 0.16 ns on the west inputs
 and 0.19 ns on the north inputs at the slow corner, 0.07 and 0.08 ns at the
-fast corner (r5). We compare a few arcs of each model with the block's
+fast corner (r5). A few arcs of each model are compared with the block's
 timing in a session like the model's own (the same SDC, parasitics and
 propagated clocks). Setup and hold count from
 the clock edge at the clock pin, and clock-to-output is taken at the SDC's

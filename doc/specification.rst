@@ -579,7 +579,7 @@ Timing
   against 6.944 ns, so each read data register is placed at the macro pins and
   the SRAM clock pins are tapped about 0.5 ns ahead of their registers.
 * SRAM input hold is 0.9 to 1.4 ns at the slow corner and about 0.4 ns at the
-  fast one, more than the early SRAM clock covers. We budget one delay cell
+  fast one, more than the early SRAM clock covers. The budget is one delay cell
   (``sg13g2_dlygate4sd3_1``) for each of the about 500 driven SRAM inputs,
   about 8,000 um2, in the pin strips beside the macros.
 * The state and the two 13x12 products of an update (radix-4 Booth terms)

@@ -2,7 +2,7 @@ r5: power of the three workloads and where coarse search spends it
 ===================================================================
 
 The coarse-search ratio of r5 is 21.9% against a limit of 15%
-(``power-ratios``). To see where the coarse-search power goes, we split the
+(``power-ratios``). To see where the coarse-search power goes, the
 standard-cell power of r5's final netlist by clock class and by unit with
 ``scripts/power_split.tcl`` (target ``power-split`` in ``scripts/power.mk``).
 

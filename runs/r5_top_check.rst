@@ -1,8 +1,8 @@
 r5 top check: the abstract in an empty chip top
 ================================================
 
-We placed r5's hand-off views in an empty chip top, as the top-level owner
-will, to see whether they can be used as they are. The views are the LEF
+r5's hand-off views were placed in an empty chip top, as the top-level owner
+will place them, to see whether they can be used as they are. The views are the LEF
 abstract that ``flow/views.tcl`` writes with ``write_abstract_lef
 -bloat_occupied_layers`` and the slow-corner Liberty model, both from r5's
 final database. The check is ``flow/top_check.tcl`` (OpenROAD, 4 threads)
@@ -120,7 +120,7 @@ TopMetal2 pairs 4 um apart                         ``FAIL: TM2.bR markers: 16`` 
 routed DEF with a Metal4 strap across the block    ``FAIL: top shapes on Metal4 over the abstract's obstructions: 1``   fails
 =================================================  ===================================================================  ======
 
-The whole self-test took about 10 s. We also tried a few faults by hand
+The whole self-test took about 10 s. A few faults were also tried by hand
 once, outside the self-test:
 
 * The router stopped after its first pass (``-droute_end_iter 0``): 26

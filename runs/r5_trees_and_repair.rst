@@ -1,10 +1,10 @@
 T4s to r5: fanout trees, clock splits and repair on routed parasitics
 =====================================================================
 
-T4 was the frozen RTL's first routed layout. We put it through a whole
-``signoff run`` (T4s), found the causes of its misses, tried the fixes on
-copies of the same placement (e1 to e7), and then rebuilt the block from a
-clean checkout with all of them (r5).
+T4 was the frozen RTL's first routed layout. It went through a whole
+``signoff run`` (T4s), the causes of its misses were traced, the fixes were
+tried on copies of the same placement (e1 to e7), and the block was then
+rebuilt from a clean checkout with all of them (r5).
 
 T4s: the first full sign-off run of the frozen RTL's layout
 -----------------------------------------------------------

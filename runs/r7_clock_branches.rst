@@ -16,7 +16,7 @@ take a copy of the synchronizer stage, which CTS clocks straight from the
 port.
 
 Run r7 was the first full flow with that RTL, sign-off's corner scales and
-the port buffers at their pins. We stopped it during routing, once the
+the port buffers at their pins. It was stopped during routing, once the
 trials below had replaced its clock tree. Every trial starts from r7's scan
 database and ends after the clock tree stage, so they compare on placement
 estimates at the slow corner unless a line says global routes.
