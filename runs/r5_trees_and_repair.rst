@@ -182,7 +182,7 @@ What is left
   rounds' own repair (cells named ``fanoutNNNNN``, from repair_design). r6
   ended worse than r5 (setup -1.674 ns, TNS -7.5, hold -0.089 ns at the fast
   corner, in the flow's own extraction), and the change was not kept.
-* Our own extraction reads the worst path 0.8 ns better than sign-off
+* The flow's own extraction reads the worst path 0.8 ns better than sign-off
   (-0.855 against -1.663 ns). On that path sign-off reads about 11% more
   net capacitance (0.340 pF against 0.305 on the reset root, 0.204 against
   0.184 on a test-enable leaf), so the flow's repair target is short of
