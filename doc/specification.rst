@@ -609,9 +609,7 @@ neighbours share one chain behind a ``buf_2``: registers that hang alone on a
 net which also reaches gates, at most eight within 80 um (160 um for
 full-rate ones, across the trunk's nets). An SRAM clock tap whose lead over
 its read data registers is too long is trimmed with a delay cell for each
-0.7 ns and ``buf_2`` steps for the rest. A full-rate trunk buffer whose net
-carries at most 0.12 pF on placement estimates is a ``buf_4``, the heavier
-ones ``buf_8``.
+0.7 ns and ``buf_2`` steps for the rest.
 Every port register is held within 0.3 ns of its clock's mean arrival over
 the port registers, inside sign-off's 0.5 ns.
 

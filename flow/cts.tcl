@@ -100,8 +100,6 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints flow
-estimate_parasitics -placement
-size_trunk $reports/cts_trunk_size.txt
 buffer_gate_outputs $reports/cts_gate_buffers.txt
 balance_gate_branches $reports/cts_branches.txt
 estimate_parasitics -placement
@@ -255,8 +253,6 @@ dict for {key pins} $sram_taps {
     [llength $registers] $register_arrival [expr {$register_arrival - $lead}] [[lindex $best 1] getName] $lead]
 }
 close $handle
-size_full_rate_taps $reports/cts_trunk_size.txt
-estimate_parasitics -placement
 puts [read [open $reports/cts_sram_taps.txt]]
 
 # FANOUT
