@@ -341,3 +341,23 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,714 / 703,370
      - ``r11_closure.rst``
+   * - r14
+     - 1a9ee61, flow of 9b912d3, ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run``: every design check passes, fails only on the record of r12's figures; own checks fail on power ratios (17.5%); clock skew 0.691 ns met
+     - +0.054 (sign-off), +0.075 (flow)
+     - 0.0
+     - +0.069 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,540 / 701,723
+     - ``r14_closure.rst``
+   * - r15
+     - 1a9ee61, flow of 6f55bc4 (trunk sizing), ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run``: every design check passes, fails only on the record of r12's figures; own checks fail on power ratios (17.0%) and clock skew (0.840 ns); trunk sizing dropped
+     - +0.160 (sign-off), +0.160 (flow)
+     - 0.0
+     - +0.060 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,661 / 703,730
+     - ``r14_closure.rst``

@@ -10,23 +10,21 @@ position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 
 ![routed block](runs/emr_demod_layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Every
-check of the `signoff` command passes on run r12, but two of the project's
-own checks miss their targets: coarse-search power and the `core_clk` skew
-target. The RTL was frozen at commit `08bbbe5` and changed twice since, for
-sign-off's setup check at `33a5dbb` (review finding S7) and for its
-crossings check at `1a9ee61` (finding S8; doc/specification.rst, RTL
-freeze). The table gives the latest figure of each target and the run that
-made it (`runs/runs.rst`). Layout figures come from run r12, `make signoff`
-in an empty build folder of a clean clone at commit `90217e0`. Its full
-`signoff run` passed every check of the design and ended SIGNOFF FAIL on two
-items that do not judge it: a pending row for slack that nothing failed
-under any more, and the figures recorded from r10. Run again on the same
-database with that row removed and `--record`, which wrote
-`runs/signoff.csv`, it ended SIGNOFF PASS. Run r13, `make signoff` in an
-empty build folder of a clean clone at `54e8db2` (no change to the flow),
-reproduced every figure and ended SIGNOFF PASS in one run; its own checks
-failed on the two misses. The picture is r12's routed layout.
+Every check of the `signoff` command passes on run r14, and the
+`core_clk` skew target is met there since the branches are trimmed again
+after routing. One of the project's own checks misses its target: coarse
+search takes 17.5% of fine-scan standard-cell power against 15%, after three
+recorded attempts (`signoff/pending`). Release 1.0 has not been made yet;
+its run is the next `make signoff` from an empty build folder. The RTL was
+frozen at commit `08bbbe5` and changed twice since, for sign-off's setup
+check at `33a5dbb` (review finding S7) and for its crossings check at
+`1a9ee61` (finding S8; doc/specification.rst, RTL freeze). The table gives
+the latest figure of each target and the run that made it
+(`runs/runs.rst`). r14 is `make signoff` in an empty build folder of a clean
+clone at commit `9b912d3`; its full `signoff run` passed every check of the
+design and failed only the record of r12's figures (`runs/signoff.csv`),
+which its changed design no longer equals. The picture is r12's routed
+layout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
