@@ -210,7 +210,7 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
 Surviving mutants
 -----------------
 
-On runs r10 to r12 the sign-off draw (default seed) catches 29 of 30
+On runs r10 to r16 the sign-off draw (default seed) catches 29 of 30
 mutants over all modules and 16 of 20 in control logic with the twelve
 bench runs. The mutant that survives over all modules, ``scan_en`` stuck at
 0 in the AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the

@@ -26,7 +26,7 @@ Placement
   antenna figures.
 * ``make top-check`` places the abstract and the slow timing model in an
   empty top with a TopMetal2 grid of its own and routes every pin from the
-  die edge. On the views of r5, r10 and r12 it reached 433 of 433 pins and
+  die edge. On the views of r5, r10, r12 and r16 it reached 433 of 433 pins and
   all 55 TopMetal1 supply shapes, with no overflow, no router violation and
   no TM2.bR marker (run record r5 top check).
 
@@ -105,8 +105,8 @@ The block's share is 3% per rail, measured from its TopMetal1 pins (32 mV at
 figure                     value                         run
 =========================  ============================  ==================
 block share, per rail      3%                            specification
-measured, worst rail       0.122% (1.46 mV, VSS)         sign-off run r12
-power it was measured at   55.6 mW (fine-scan workload)  sign-off run r12
+measured, worst rail       0.122% (1.47 mV, VSS)         sign-off run r16
+power it was measured at   55.0 mW (fine-scan workload)  sign-off run r16
 =========================  ============================  ==================
 
 TopMetal2
@@ -137,14 +137,14 @@ Clocks
 ================  ====================  ===========  ====================  ===========
 clock             slow, min to max      slow, mean   fast, min to max      fast, mean
 ================  ====================  ===========  ====================  ===========
-``core_clk``      2.54 to 3.90 ns       3.17 ns      1.03 to 1.62 ns       1.31 ns
-``axi_clk``       3.18 to 3.34 ns       3.26 ns      1.32 to 1.40 ns       1.35 ns
+``core_clk``      2.81 to 3.50 ns       3.18 ns      1.15 to 1.45 ns       1.31 ns
+``axi_clk``       3.11 to 3.27 ns       3.18 ns      1.30 to 1.38 ns       1.32 ns
 ================  ====================  ===========  ====================  ===========
 
-The figures are for rising edges at the register clock pins on r12's
+The figures are for rising edges at the register clock pins on r16's
 database, the range from ``scripts/clock_report.tcl`` and the mean from
 sign-off's port-budget reference. The SRAM clock pins lead their read data
-registers by 0.64 to 0.77 ns at the slow corner.
+registers by 0.60 to 0.73 ns at the slow corner.
 
 Resets
 ------
@@ -338,14 +338,14 @@ load. The difference is the uncertainty and the derates' share, and what is
 left may not exceed 10 ps (rounding and the model's lumped load).
 
 =======================================  ========  =========  ========  =========
-arc (rising data, r12)                   slow      block STA  fast      block STA
+arc (rising data, r16)                   slow      block STA  fast      block STA
 =======================================  ========  =========  ========  =========
-``fe_sample[100]`` setup                 -1.857    -1.470     -0.784    -0.507
-``fe_sample[100]`` hold                  1.935     2.173      0.814     0.942
-``mcu_rec_data[40]`` clock to output     3.617     3.798      1.499     1.574
-``s_axi_wdata[7]`` setup                 -1.931    -1.328     -0.808    -0.323
-``s_axi_wdata[7]`` hold                  2.014     2.267      0.838     0.973
-``s_axi_rdata[7]`` clock to output       4.038     4.241      1.665     1.749
+``fe_sample[100]`` setup                 -1.891    -1.502     -0.794    -0.516
+``fe_sample[100]`` hold                  1.968     2.207      0.824     0.952
+``mcu_rec_data[40]`` clock to output     3.605     3.786      1.489     1.564
+``s_axi_wdata[7]`` setup                 -1.821    -1.218     -0.770    -0.286
+``s_axi_wdata[7]`` hold                  1.903     2.155      0.800     0.934
+``s_axi_rdata[7]`` clock to output       3.946     4.144      1.629     1.711
 =======================================  ========  =========  ========  =========
 
 All figures are in ns. After the uncertainty and the derates are taken off,
@@ -356,7 +356,7 @@ has its register at the edge.
 Power
 -----
 
-Power of the three bench workloads on r12's final netlist with its extracted
+Power of the three bench workloads on r16's final netlist with its extracted
 parasitics, at the typical corner (1.20 V, 25 C), from ``make power-split``
 after ``power-ratios``. The figures are in mW. "Clock" is the dynamic power of
 the clock network: tree buffers and delay cells, clock gates and the clock
@@ -369,13 +369,13 @@ search and 15% for coarse search.
 =============  ======  ======  ============  ===========  =========  ===========================
 workload       total   SRAMs   cells, clock  cells, rest  leakage    cells against fine scan
 =============  ======  ======  ============  ===========  =========  ===========================
-fine scan      56.40   35.37   12.35         8.67         0.010      100%
-hover search   8.77    2.44    4.08          2.25         0.010      30.1% (at most 40%)
-coarse search  4.66    0.76    2.71          1.18         0.010      18.6% (at most 15%, missed)
+fine scan      55.82   35.37   11.73         8.71         0.010      100%
+hover search   8.41    2.44    3.71          2.26         0.010      29.2% (at most 40%)
+coarse search  4.34    0.76    2.39          1.18         0.010      17.5% (at most 15%, missed)
 =============  ======  ======  ============  ===========  =========  ===========================
 
-Sign-off's own power check reads 55.6 mW for fine scan on the same database
-(run r12). Coarse search misses its bound: 1.35 of its 3.90 mW of
-standard-cell power is the full-rate clock trunk and the free-running
-registers' branch, and 0.91 mW the gated buffers below the clock gates
-(``runs/r11_closure.rst``).
+Sign-off's own power check reads 55.0 mW for fine scan on the same database
+(run r16). Coarse search misses its bound after three attempts: 1.07 of its
+3.58 mW of standard-cell power is the full-rate clock, 0.63 mW of it the
+trunk from the clock entry to the root gates, and 0.87 mW the gated buffers
+below the clock gates (``runs/r14_closure.rst``).

@@ -1,5 +1,5 @@
-r14 and r15: shared delay chains, skew trim after routing, trunk sizing
-========================================================================
+r14 to r16: shared delay chains, skew trim after routing, trunk sizing, release run
+===================================================================================
 
 r14 is ``make signoff`` in an empty build folder of a clean clone at commit
 ``9b912d3``; r15 the same at ``6f55bc4``, which is r14's flow with the
@@ -143,3 +143,27 @@ What was decided
 
 Not checked: no run of r14's or r15's flow with another seed or thread
 count; the trunk's wire length was not compared with a minimal tree.
+
+r16, the release run
+--------------------
+
+r16 is ``make signoff`` in an empty build folder of a clean clone at
+``ea4eac7``: r14's flow and RTL, with ``runs/signoff.csv`` written by
+``signoff run --record`` on r14's database (SIGNOFF PASS, 28 checks). Its
+final netlist, layout picture, clock report, model comparisons and power
+split equal r14's, and so does every figure in the table above. Its runs:
+
+* ``signoff run``: ``SIGNOFF PASS emr_demod: 29 passed; not applicable:
+  lock, frozen, rebuilt, levels, faults`` (the record against r14's figures
+  included).
+* ``signoff run --release`` on the same build folder, with an output
+  folder of its own: ``SIGNOFF PASS emr_demod: 29 passed``, with the same
+  checks not applicable. The clone has no locked limits beside it;
+  ``signoff lock`` in the project checkout ended LOCK PASS.
+* Own checks: all pass except the power ratios (coarse/fine 17.5%), so
+  ``make signoff`` ended ``make signoff: failed: project-checks``.
+* Self-tests of the own checks on r16's build folder: each rejects its
+  planted fault.
+
+Its worst setup and hold paths are in ``r16_worst_paths.rst``.
+

@@ -361,3 +361,13 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,661 / 703,730
      - ``r14_closure.rst``
+   * - r16
+     - 1a9ee61, flow of 9b912d3, ``make signoff`` in an empty build folder of a clean clone at ea4eac7 (release 1.0)
+     - full ``signoff run``: SIGNOFF PASS (29 checks, the record against r14's included); ``signoff run --release``: SIGNOFF PASS (29 checks); own checks fail only on power ratios (17.5%)
+     - +0.054 (sign-off), +0.075 (flow)
+     - 0.0
+     - +0.069 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,540 / 701,723
+     - ``r14_closure.rst``, ``r16_worst_paths.rst``

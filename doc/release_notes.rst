@@ -1,0 +1,85 @@
+emr_demod release 1.0
+======================
+
+Release 1.0 of ``emr_demod`` stands at commit ``ea4eac7``: the RTL of commit
+``1a9ee61`` and the flow of commit ``9b912d3``. Later commits change only
+documents and records.
+
+The release run
+---------------
+
+r16 is ``make signoff`` in an empty build folder of a clean clone at
+``ea4eac7``. It built the block from the committed files alone (synthesis to
+GDS, the hand-off views, the top check) and ran the full ``signoff run`` and
+every project check:
+
+* ``signoff run signoff/emr_demod.toml``: ``SIGNOFF PASS emr_demod: 29
+  passed; not applicable: lock, frozen, rebuilt, levels, faults``, the
+  record of r14's figures included.
+* ``signoff run signoff/emr_demod.toml --release`` on the same build
+  folder (output in a folder of its own): ``SIGNOFF PASS emr_demod: 29
+  passed; not applicable: lock, frozen, rebuilt, levels, faults``. The
+  clone has no locked limits beside it, so ``lock`` is not applicable
+  there; ``signoff lock`` in the project checkout at the same commit
+  ended LOCK PASS.
+* The checks' self-tests (``make backend-selftests project-selftests
+  top-check-selftest selftest-power-split``) on r16's build folder: each
+  rejects its planted fault.
+* The project's own checks: every one passes except the coarse-search power
+  ratio (17.5% against 15%), which stands open in ``signoff/pending`` after
+  three recorded attempts. ``make signoff`` therefore ends with
+  ``make signoff: failed: project-checks``.
+
+Its figures are in the README's table, its worst paths in
+``runs/r16_worst_paths.rst``, its row in ``runs/runs.rst``, and the
+recorded figures in ``runs/signoff.csv`` (written by ``signoff run
+--record`` on r14's database, which r16 reproduced).
+
+What 1.0 contains
+-----------------
+
+* RTL (``rtl/``) of the demodulator at 8 bins per channel, frozen at
+  ``08bbbe5`` and changed since for review findings S7 and S8
+  (``doc/design_review.rst``).
+* The reference model (``model/``), the bench (``tb/``, twelve runs), and
+  the sign-off configuration (``signoff/``) with the locked limits.
+* The flow (``flow/``, ``Makefile``) that builds the block from RTL to GDS
+  and writes the hand-off views: GDS with fill, LEF abstract, Liberty at the
+  slow and fast corners (each from a session with that corner alone), the
+  final netlist, SPEF at the maximum and minimum RC corners, and the SDC of
+  the ``func`` and ``shift`` modes. None of these is committed; ``make
+  views`` rebuilds them.
+* The project's own checks (``scripts/``) with their self-tests.
+* Documents: the specification, the interface, the review table, the
+  integration notes (pin map, clocks, resets, supply and IR-drop share,
+  TopMetal2 rule, port budgets, scan, power table, views), and these notes.
+
+What the release rests on
+-------------------------
+
+=====  ==========================================================  =========================
+run    what it gave                                                record
+=====  ==========================================================  =========================
+r10    full-rate delay buffers above the gates removed (power      ``runs/r10_closure.rst``
+       attempt 1)
+r12    every sign-off check passes; first SIGNOFF PASS             ``runs/r11_closure.rst``
+r14    shared delay chains (power attempt 2), skew trim after      ``runs/r14_closure.rst``
+       routing: skew target met; ``--record`` ended SIGNOFF PASS
+r15    trunk sizing (power attempt 3), dropped for skew            ``runs/r14_closure.rst``
+r16    the release run                                             ``runs/r14_closure.rst``
+=====  ==========================================================  =========================
+
+What is open
+------------
+
+* Coarse-search power: 17.5% of fine-scan standard-cell power against the
+  specification's 15% (hover search 29.2% against 40%, met). Three
+  attempts are recorded (r10, r14, r15). The full-rate clock trunk to the 19
+  root gates across the die takes 0.63 mW of coarse search's 3.58 mW, while
+  15% would need the whole full-rate clock under about 0.47 mW.
+* One mutant survives over all modules (``scan_en`` stuck at 0 in the AXI
+  domain's test enable), since no bench run raises ``scan_en``; four
+  surviving control-logic mutants change no output
+  (``doc/design_review.rst``, Surviving mutants).
+* Not run: the flow at another thread count or placement seed; the flow
+  pins eight threads, and r16 repeated r14's figures at that count.
