@@ -439,11 +439,21 @@ module emr_sequencer (
   logic context_load;
   logic context_clk;
   logic readout_bank;
+  logic bank_load;
+  logic bank_clk;
 
   assign context_load = (advance & (window_end | window_abort) & ~readout_on)
                       | ((phase == 6'd63) & context_deferred);
+  assign bank_load    = (advance & (window_end | window_abort)) | ((phase == 6'd63) & context_deferred);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  emr_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_load),
+    .test_enable (scan_en),
+    .gclk        (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_deferred <= 1'b0;
       readout_bank     <= 1'b0;

@@ -13,10 +13,21 @@ module emr_sram_spectrum (
 
   logic [63:0] macro_dout;
   logic        read_pending;
+  logic        macro_clk;
   logic        data_clk;
 
+  // MACRO CLOCK
+  // Open for every access and for the edge after a read, which registers
+  // the read data.
+  emr_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (enable | read_pending),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (write),
     .A_REN       (~write),
@@ -38,7 +49,7 @@ module emr_sram_spectrum (
   // READ DATA REGISTER
   // The macro gives its data about 5.3 ns after the clock at the slow corner,
   // so it is registered here with no logic in front of the flops.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
@@ -47,7 +58,7 @@ module emr_sram_spectrum (
   end
 
   emr_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (macro_clk),
     .enable      (read_pending),
     .test_enable (scan_en),
     .gclk        (data_clk)
