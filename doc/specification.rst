@@ -535,10 +535,16 @@ Test and power
   enable on ``scan_en``, on every register bank with an enable. Each unit's
   branch also has a root gate (lane 0, lane 1, ingress and twiddle, readout
   and spectrum store, tracker, position and divider, records, register
-  block), driven by the sequencer's enables and placed in its unit (see
-  Clock trees). Only the sample
-  timer, the slot counters and the synchronizers run free. Idle macros have
-  their memory enables low.
+  block), driven by the sequencer's enables and placed at the ``core_clk``
+  entry (see Clock trees). Each SB macro's clock comes from a gate of its
+  own, open for every access and for the edge after each read, and the
+  sequencer's readout bank registers hang below a gate that opens at each
+  window end, abort and deferred context load. Only the sample timer, the
+  slot counters, ``strobe_q`` and the synchronizers run free. Idle macros
+  have their memory enables low.
+* Covering rule: no register or SRAM is enabled in a cycle in which a gate
+  above it is closed, the edge after an SRAM read included. Assertions in
+  the RTL check it in every bench run from time 0.
 
 Power budget
 ~~~~~~~~~~~~
@@ -595,11 +601,27 @@ Timing
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks enter at the south-east corner. The tree builder places every
-clock gate in the middle of its sinks, so each unit's root gate stands in
-its unit and the full-rate trunk reaches it there. Root gates held at the clock entry would keep the trunk shorter, but
-their enables come from the sequencer's registers, which are clocked after
-the whole tree, and they missed setup by 6 ns (``runs/r7_clock_branches.rst``).
+``core_clk`` enters in the middle of the south edge, below the gap between
+RE0 and IM0, and ``axi_clk`` at the south-east corner. The ``core_clk`` root
+gates stand at the entry, in the lane 0 channel above the pin, and are held
+there through the tree stage. The full-rate part of ``core_clk`` is then the
+pin net, the entry buffers, the gates' clock pins and one branch to the
+free-running registers, and each unit's distribution runs from the entry
+below its own gate, so it toggles only in the cycles that the unit needs.
+In release 1.0 the tree builder moved every gate to the middle of its
+sinks, and the full-rate trunk to them took 0.63 mW of coarse search's
+3.58 mW (``runs/entry_gate_estimate.rst``). The ``axi_clk`` gates stay with
+the front end, whose free-running registers need the trunk there anyway.
+
+Only the gates are early. Every register, free-running or gated, is
+balanced to the tree's common arrival, so the gates' enables, which come
+from the units' registers, travel back to the entry as plain timing paths
+with about 3 ns for their logic and wire. The worst of them is reported at
+the tree stage and on the final database (``cts_root_enables.txt`` and
+``final_root_enables.txt``). Trial j of run r7 missed these paths by 6 ns
+on a tree whose registers still spread from 3 to 8 ns
+(``runs/r7_clock_branches.rst``).
+
 Everything above the root gates runs at full rate, so that part carries no
 delay: the tree builder's own latency balancing is off, and each gated
 branch is brought to its clock's target arrival by delay cells below its own
@@ -609,7 +631,10 @@ neighbours share one chain behind a ``buf_2``: registers that hang alone on a
 net which also reaches gates, at most eight within 80 um (160 um for
 full-rate ones, across the trunk's nets). An SRAM clock tap whose lead over
 its read data registers is too long is trimmed with a delay cell for each
-0.7 ns and ``buf_2`` steps for the rest.
+0.7 ns and ``buf_2`` steps for the rest. ``axi_clk`` is balanced against
+``core_clk`` at its port by one ``buf_4`` and then delay cells while the
+two trees' crossing registers lie over 0.7 ns apart, ``buf_4`` steps below
+that.
 Every port register is held within 0.3 ns of its clock's mean arrival over
 the port registers, inside sign-off's 0.5 ns.
 
@@ -684,6 +709,13 @@ named in its commit. Changes since the freeze:
   complement of the domain reset. Reason: the crossings check of sign-off
   run r10, since the copy was loaded from the synchronizer's first stage.
   Review: finding S8 in ``doc/design_review.rst``.
+* Release 1.1: each SB macro is clocked from a new gate, ``u_macro_gate``
+  (memory enable or ``read_pending``), with ``read_pending`` and the data
+  gate below it, and ``context_deferred`` and ``readout_bank`` move below a
+  new gate, ``u_bank_gate``. Reason: the release 1.1 estimate
+  (``runs/entry_gate_estimate.rst``), in which the SB taps and these
+  registers would otherwise stay at full rate. Review: the release 1.1 rows
+  in ``doc/design_review.rst``.
 
 =========================  ===============================================  ===========  ===================
 row, south to north        macros, west to east                             orientation  pins face
@@ -697,6 +729,8 @@ N, on the north core edge  RE1, IM1                                         R0  
 * The SB macros stand 20 um from the east core edge. Flush with it, their
   corners left no routing track between the records corner and the clock and
   scan pins at the south-east corner.
+* RE0 and IM0 stand 7.6 um apart, their side halos meeting in the gap.
+  ``core_clk`` and ``core_rst_n`` enter through it.
 * The middle channel holds the ingress at its west end between DL1 and DL0,
   the sequencer, twiddle table and differences in the centre, and the readout,
   spectrum store, tracker, position and records at its east end between SB_S
@@ -707,8 +741,9 @@ N, on the north core edge  RE1, IM1                                         R0  
   and the middle channel only 13-bit differences, the 24-bit twiddle, control
   and the readout data cross, through the gap between DL and SB.
 * The north-east corner holds the AXI front end and register block, with the
-  ``s_axi_`` pins above it. The south-east corner holds the clock, reset and
-  scan pins.
+  ``s_axi_`` pins above it. The south-east corner holds ``axi_clk``,
+  ``axi_rst_n`` and the scan pins. ``core_clk`` and ``core_rst_n`` sit in the
+  middle of the south edge, below the gap between RE0 and IM0.
 * Power grid: Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
   straps that are the block's supply pins. Metal5 straps cross each macro's
   Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS). TopMetal2 is

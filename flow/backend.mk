@@ -48,7 +48,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flo
 	@cat $(FLOW_OUT)/reports/route_extracted_timing.txt $(FLOW_OUT)/reports/route_summary.txt
 
 # The final database, DEF, netlist, parasitics, GDS and layout picture.
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/stream_gds.py flow/layout_picture.py \
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/clocks.tcl flow/stream_gds.py flow/layout_picture.py \
   $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	@cat $(FLOW_OUT)/reports/final_timing.txt

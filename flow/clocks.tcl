@@ -158,7 +158,10 @@ proc root_net {port} {
 # The later tree first loses a balance buffer at its root, if it has one, and
 # the earlier tree otherwise gains one, until the crossing registers' means
 # differ by less than half a buffer. The update script brings the
-# parasitics up to date after each step.
+# parasitics up to date after each step. The first cell at a root is a
+# buf_4, which drives the trunk, and the next ones are delay cells while the
+# means lie over 0.7 ns apart: run r14 strung fourteen buf_4 steps at the
+# axi_clk port, 0.045 mW at full rate (runs/entry_gate_estimate.rst).
 proc balance_trees {report update} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -180,6 +183,7 @@ proc balance_trees {report update} {
     }
     # remove_buffers strips every buffer of the design when its argument is
     # empty or matches nothing, so it only ever gets one name that exists.
+    set master sg13g2_buf_4
     if {$first ne "NULL"} {
       set name [$first getName]
       if {[$block findInst $name] eq "NULL"} {
@@ -194,13 +198,19 @@ proc balance_trees {report update} {
         incr index
       }
       set name ${earlier}_balance_$index
-      buffer_net [root_net $earlier] sg13g2_buf_4 $name $x [expr {[$core yMin] + round(2 * $dbu)}]
-      puts $handle "added $name"
+      set master sg13g2_buf_4
+      if {$index > 0 && abs($core_mean - $axi_mean) > 0.7} {
+        set master sg13g2_dlygate4sd3_1
+      }
+      buffer_net [root_net $earlier] $master $name $x [expr {[$core yMin] + round(2 * $dbu)}]
+      puts $handle "added $name ($master)"
     }
     uplevel #0 $update
     set before [expr {$core_mean - $axi_mean}]
     lassign [tree_means slow] core_mean axi_mean
-    set stage_delay [expr {max(0.04, abs($before - ($core_mean - $axi_mean)))}]
+    if {![string match *dlygate* $master]} {
+      set stage_delay [expr {max(0.04, abs($before - ($core_mean - $axi_mean)))}]
+    }
     incr steps
   }
   puts $handle [format "after:  core_clk %.3f ns, axi_clk %.3f ns, %d steps" $core_mean $axi_mean $steps]
@@ -1041,4 +1051,91 @@ proc trim_branch_skew {report {half 0.35}} {
   puts $handle "balance cells removed $removed, leaf drivers removed $moved, buf_2 steps added $steps"
   close $handle
   puts [read [open $report]]
+}
+
+# ROOT GATE ENABLES
+# The core_clk root gates stand at the clock entry, clocked soon after the
+# port, and their enables come from the units' registers, clocked after the
+# whole tree. These are plain timing paths across the die: the worst setup
+# path to each gate's enable, one line a gate, and the worst path in full.
+proc report_root_enables {report} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![is_full_rate $net]} continue
+    lappend pins "[$inst getName]/GATE"
+  }
+  if {![llength $pins]} {
+    fail "no clock gate on a full-rate net"
+  }
+  set handle [open $report w]
+  puts $handle "root gates on full-rate clock nets: [llength $pins]"
+  close $handle
+  report_checks -path_delay max -to [get_pins $pins] -group_path_count [llength $pins] -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -path_delay max -to [get_pins $pins] -fields {slew cap fanout} -digits 3 >> $report
+}
+
+# ROOT GATES AT THE CLOCK ENTRY
+# The core_clk root gates: every clock gate whose clock pin hangs on the
+# core_clk port net, before the tree is built, or on a full-rate net of its
+# tree after.
+proc core_root_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![is_full_rate $net]} continue
+    set port_net $net
+    while {![llength [$port_net getBTerms]]} {
+      set port_net [[[[driver_of $port_net] getInst] findITerm A] getNet]
+    }
+    if {[lsearch -exact [lmap bterm [$port_net getBTerms] {$bterm getName}] core_clk] >= 0} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] != 20} {
+    fail "[llength $gates] clock gates hang on core_clk, where 20 root gates are expected"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# The root gates stand in the lane 0 channel above the core_clk pin, in four
+# columns 12 um apart, on the first rows above every blockage over the pin
+# (the south macro row and its pin-side halo). Placement then legalizes
+# them.
+proc place_root_gates {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [expr {round(3.78 * $dbu)}]
+  lassign [clock_entry core_clk] entry_x entry_y
+  set entry_y [$core yMin]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$entry_x >= [$box xMin] && $entry_x <= [$box xMax] && $entry_y >= [$box yMin] && $entry_y < [$box yMax]} {
+        set entry_y [$box yMax]
+        set moved 1
+      }
+    }
+  }
+  set entry_y [expr {[$core yMin] + int(ceil(double($entry_y - [$core yMin]) / $row_height)) * $row_height + $row_height}]
+  set columns 4
+  set index 0
+  set gates [core_root_gates]
+  foreach inst $gates {
+    set column [expr {$index % $columns}]
+    set x [expr {$entry_x + round((($column - ($columns - 1) / 2.0) * 12 - 5) * $dbu)}]
+    set y [expr {$entry_y + ($index / $columns) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "root clock gates: %d set at the core_clk entry (%.1f, %.1f um)" [llength $gates] \
+    [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}]]
+  return $gates
 }

@@ -44,33 +44,16 @@ if {![dict size $sram_taps]} {
 }
 
 # ROOT CLOCK GATES
-# The root gates are set at the clock entry in the south-east corner. The
-# tree builder then moves every clock gate to the middle of its sinks, so
-# each root gate ends in its unit. Held
-# at the entry instead (trial j in runs/), the root gates' enables from the
-# sequencer missed setup by 6 ns, since they launch after the full tree
-# delay and the gates capture before it.
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [llength [$net getBTerms]]} {
-    lappend root_gates $inst
+# Placement set the core_clk root gates at the clock entry and holds them
+# there (FIRM), since the tree builder otherwise moves each gate to the
+# middle of its sinks.
+set root_gates [core_root_gates]
+foreach inst $root_gates {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fail "root gate [$inst getName] is not held at the entry"
   }
 }
-set core [$block getCoreArea]
-lassign [clock_entry core_clk] entry_x entry_y
-set row_height [expr {round(3.78 * $dbu)}]
-set column_x [expr {min(max($entry_x, [$core xMin]), [$core xMax] - round(20 * $dbu))}]
-set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
-  set x [expr {$column_x - ($index % 2) * round(12 * $dbu)}]
-  set y [expr {[$core yMin] + round(8 * $dbu) + ($index / 2) * $row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr index
-}
-puts "root clock gates: [llength $root_gates] placed at the core_clk entry"
+puts "root clock gates: [llength $root_gates] held at the core_clk entry"
 split_gate_sides $reports/cts_sides.txt
 
 detailed_placement
@@ -313,10 +296,21 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_en
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_endpoints.txt
 report_design_area > $reports/cts_area.txt
 report_cell_usage -file $reports/cts_cells.txt
+report_root_enables $reports/cts_root_enables.txt
 global_connect
 set handle [open $reports/cts_repair.txt w]
 puts $handle "setup repair cells [expr {$cells_setup - $cells_before}]"
 puts $handle "hold repair cells [expr {$cells_hold - $cells_setup}]"
 close $handle
+
+# NETLIST AND PARASITICS FOR POWER
+# The power ratios and their split are measured here on placement
+# estimates, before routing (make power-cts).
+rename_nets_apart
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_out/cts.v
+# One file a corner comes out; the slow corner's capacitance scale is the
+# nearer to extracted wires, so power reads that one.
+estimate_parasitics -placement -spef_file $flow_out/cts.spef
+file copy -force $flow_out/cts_slow.spef $flow_out/cts.spef
 
 save_stage cts

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
 
 load_corners $flow_out/route.odb
 set block [ord::get_db_block]
@@ -20,21 +21,7 @@ if {[llength $open_pins]} {
   fail "[llength $open_pins] supply pins are unconnected, first [lindex $open_pins 0]"
 }
 
-# NET NAMES
-# The fanout trees give each buffer and its output net one name, and Verilog
-# readers reject a wire and a cell of the same name, so such nets are renamed.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "nets renamed apart from cells: $renamed"
+puts "nets renamed apart from cells: [rename_nets_apart]"
 save_stage final
 write_def $flow_out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_out/final.v
@@ -60,6 +47,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/fin
 report_clock_skew > $reports/final_skew.txt
 report_design_area > $reports/final_area.txt
 report_cell_usage -file $reports/final_cells.txt
+report_root_enables $reports/final_root_enables.txt
 
 # GDS
 # The stream holds the final database's cells, wires and vias, with the

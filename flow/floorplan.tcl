@@ -257,12 +257,18 @@ foreach {role x y orientation} $placements {
 
 # PINS
 # fe_ on the west edge of the middle channel, mcu_ on its east edge, s_axi_
-# on the north edge above the north-east corner, and the clocks, resets and
-# scan on the south edge at the south-east corner.
+# on the north edge above the north-east corner, and axi_clk, axi_rst_n and
+# scan on the south edge at the south-east corner. core_clk and core_rst_n
+# sit in the middle of the south edge, below the gap between RE0 and IM0:
+# the core_clk root gates stand at the clock entry above that gap, where the
+# gated branches to the units and the free-running branch to the sequencer
+# are shortest (runs/entry_gate_estimate.rst).
 set channel_y0 [expr {$y_l + max([macro_height DL0], [macro_height SB_B]) + $pin_halo}]
 set channel_y1 [expr {$y_u - $pin_halo}]
 set north_x0 [expr {[microns [[$macro(IM1) getBBox] xMax]] + $side_halo}]
 set south_x0 [expr {[microns [[$macro(IM0) getBBox] xMax]] + $side_halo}]
+set gap_x0 [microns [[$macro(RE0) getBBox] xMax]]
+set gap_x1 [microns [[$macro(IM0) getBBox] xMin]]
 
 proc port_names {patterns} {
   set names {}
@@ -275,8 +281,10 @@ proc port_names {patterns} {
 set west_pins [port_names fe_*]
 set east_pins [port_names mcu_*]
 set north_pins [port_names s_axi_*]
-set south_pins [port_names {core_clk axi_clk core_rst_n axi_rst_n scan_en scan_mode scan_in* scan_out*}]
-set pin_count [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins] + [llength $south_pins]}]
+set entry_pins [port_names {core_clk core_rst_n}]
+set south_pins [port_names {axi_clk axi_rst_n scan_en scan_mode scan_in* scan_out*}]
+set pin_count [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins] + [llength $entry_pins] \
+  + [llength $south_pins]}]
 if {$pin_count != [llength [get_ports *]]} {
   fail "[expr {[llength [get_ports *]] - $pin_count}] ports have no edge"
 }
@@ -285,6 +293,7 @@ set_io_pin_constraint -pin_names $west_pins -region left:$channel_y0-$channel_y1
 set_io_pin_constraint -pin_names $east_pins -region right:$channel_y0-$channel_y1
 set_io_pin_constraint -pin_names $north_pins -region top:$north_x0-$core_x1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-$core_x1
+set_io_pin_constraint -pin_names $entry_pins -region bottom:$gap_x0-$gap_x1
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # SCAN CELLS

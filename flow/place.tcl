@@ -6,6 +6,14 @@ load_stage global_place
 set_parasitics_model
 read_constraints flow
 
+# ROOT CLOCK GATES
+# The core_clk root gates stand at the clock entry, so that the full-rate
+# part of core_clk ends there and each unit's branch runs below its own
+# gate (runs/entry_gate_estimate.rst). They are set there before the
+# test-enable tree is built and the enable wires are repaired, and held
+# (FIRM) once legalized.
+set root_gates [place_root_gates]
+
 # RESET TREES
 # The synchronized resets reach nearly every flop, and the clock gates' test
 # enables, which open the gates during reset, reach every gate. Each gets a
@@ -31,6 +39,9 @@ protect_pin_trees SCE {sg13g2_*lgcp_*}
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
 utl::redirectStringBegin
 set failed [catch {check_placement -verbose -report_file_name $reports/place_check.rpt} message]
 set log [utl::redirectStringEnd]

@@ -199,3 +199,23 @@ proc save_stage {stage} {
   global flow_out
   write_db $flow_out/$stage.odb
 }
+
+# NET NAMES
+# The fanout trees give each buffer and its output net one name, and Verilog
+# readers reject a wire and a cell of the same name, so such nets are renamed
+# before a netlist is written.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  return $renamed
+}

@@ -234,8 +234,9 @@ if {[array size macro] == 8} {
 
   # PINS
   # fe_ on the west edge of the middle channel, mcu_ on its east edge, s_axi_
-  # above the north-east corner, clocks, resets and scan at the south-east
-  # corner.
+  # above the north-east corner, core_clk and core_rst_n below the gap
+  # between RE0 and IM0, and the other clock, reset and scan pins at the
+  # south-east corner.
   set channel_y0 [expr {max([edge DL0 north], [edge SB_B north])}]
   set channel_y1 [expr {min([edge DL1 south], [edge SB_S south])}]
   set die_x1 [um [$die xMax]]
@@ -262,6 +263,10 @@ if {[array size macro] == 8} {
       fe_* { set ok [expr {$west && $y > $channel_y0 && $y < $channel_y1}] ; set where "west edge of the middle channel" }
       mcu_* { set ok [expr {$east && $y > $channel_y0 && $y < $channel_y1}] ; set where "east edge of the middle channel" }
       s_axi_* { set ok [expr {$north && $x > [edge IM1 east]}] ; set where "north edge above the north-east corner" }
+      core_clk - core_rst_n {
+        set ok [expr {$south && $x > [edge RE0 east] && $x < [edge IM0 west]}]
+        set where "south edge below the gap between RE0 and IM0"
+      }
       default { set ok [expr {$south && $x > [edge IM0 east]}] ; set where "south edge at the south-east corner" }
     }
     if {!$ok} {

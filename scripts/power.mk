@@ -55,3 +55,17 @@ selftest-power-split:
 	@grep "^MISS: input .*missing.spef is missing" $(POWER_SPLIT_OUT)/selftest/no_spef.log \
 	  || { tail -5 $(POWER_SPLIT_OUT)/selftest/no_spef.log; echo "selftest: power-split failed, but not on the SPEF"; exit 1; }
 	@echo "selftest: power-split rejects a truncated SAIF, a SPEF without core_clk and a missing SPEF"
+
+# POWER AT THE TREE STAGE
+# The ratios and their split on the tree stage's netlist, with parasitics
+# from placement estimates, before routing.
+POWER_CTS_OUT := build/checks/power_cts
+
+.PHONY: power-cts
+power-cts: $(CHECK_CELLS) $(FLOW_OUT)/cts.odb
+	CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST=$(FLOW_OUT)/cts.v SPEF=$(FLOW_OUT)/cts.spef \
+	  CHECK_OUT=$(POWER_CTS_OUT)/ratios POWER_BUILD=$(POWER_CTS_OUT)/ratios/obj bash scripts/power_ratios.sh check; \
+	  status=$$?; \
+	  $(MAKE) power-split NETLIST=$(FLOW_OUT)/cts.v POWER_SPLIT_SAIF=$(POWER_CTS_OUT)/ratios \
+	    POWER_SPLIT_OUT=$(POWER_CTS_OUT)/split || exit 1; \
+	  exit $$status
