@@ -207,6 +207,126 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
        (fails on r10's database: 37 of 128 test enables below buffers that
        repair strung); ``resets``, ``edges``
 
+Release 1.1
+-----------
+
+The plan for release 1.1 (the ``core_clk`` root gates at the clock entry,
+runs/entry_gate_estimate.rst) was reviewed by one reviewer who had no part
+in it, against the released design, before any RTL or flow change (P1 to
+P8). The RTL change that the estimate asked for (commit ``ed036f0``: a gate
+on each SB macro clock and one over the sequencer's bank registers) and the
+planned pin move were then reviewed the same way (Q1 to Q4). No flow run
+was made for either review. The release run is r17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Root gates at the entry with ``scan_en`` alone as test enable: with
+       enable registers reset to 0 no gated register sees an edge in reset,
+       so TX_HALF stays 0 and THRESHOLD 0, and ``core_in_reset`` clears an
+       edge late.
+     - serious
+     - Every root gate keeps the 1.0 test enable (``scan_en`` or the
+       domain's reset hold). No enable register was added.
+     - ``resets``; the four-state reset check; covering assertions from
+       time 0
+   * - P2
+     - An enable register loaded from cycle k-1 state misses an aligning or
+       off-timer strobe that must update the sequencer, the error count and
+       IRQ_STATUS[1] at edge k+1.
+     - serious
+     - No enable register. Every root gate keeps its 1.0 combinational
+       enable, closed as a timing path from the units to the entry.
+     - ``strobe`` with the covering assertions
+   * - P3
+     - An enable register loaded at the end of phase 62 misses the period
+       start, so the window's first sample and its 64 updates are lost.
+     - serious
+     - As P2: the 1.0 enables stay, combinational in the same cycle, and
+       their paths are closed.
+     - ``workload``, ``edges``, ``idle``, bit-exact, with the covering
+       assertions
+   * - P4
+     - Free-running or enable registers clocked early with the gates spread
+       ``core_clk`` by about 3 ns and need about 1 ns of hold delay into
+       every gated register.
+     - serious
+     - Only the gates are early. Every register is balanced to the common
+       arrival, free-running ones by shared delay chains.
+     - r17 clock report (skew) and hold cells, tree-stage figures of t3
+   * - P5
+     - The first estimate had no margin, and counted all full-rate power as
+       ``core_clk``.
+     - serious
+     - An item-by-item estimate over both clocks with its margin, and the
+       scheduled free-running registers below gates.
+     - runs/entry_gate_estimate.rst; power split at the tree stage (t3) and
+       on r17
+   * - P6
+     - An enable register on the register block's gate would move ``rvalid``
+       and ``bvalid`` an ``axi_clk`` cycle later.
+     - minor
+     - No enable register on that gate.
+     - ``sbaccess``
+   * - P7
+     - A gate over an SB macro open only in access cycles removes the edge
+       that registers the read data of an AXI read granted in a single free
+       cycle.
+     - minor
+     - The SB macro gate is open for every access and for the edge after
+       each read (``read_pending``).
+     - ``sbaccess`` with the covering assertions
+   * - P8
+     - With the gate clocked at about 0.5 ns and registers at up to 3.5 ns,
+       the enable paths have about 3.2 ns for logic and wire, and lane 1
+       lies about 2 mm from the south-east corner.
+     - minor
+     - The entry moved to the middle of the south edge (lane 1 about 1.1 mm
+       away), the gates are placed before the enable wires are repaired,
+       and the slack of each enable is reported.
+     - ``cts_root_enables.txt`` (t3), ``final_root_enables.txt`` (r17)
+   * - Q1
+     - The SB macro gates took the memory enables after arbitration, nine
+       to ten logic levels from 27 registers in four units, projected 0.5 to
+       1.1 ns short at the entry on r16's extracted delays.
+     - serious
+     - Each macro gate opens on a superset of its memory enable made of
+       register outputs alone (three levels): the store's and readout's
+       access registers, or a waiting AXI request for that macro. The bank
+       gate opens in phase 62, and in phase 63 with a deferred context.
+     - enable slack at the tree stage and on r17; ``sbaccess``, ``strobe``,
+       ``baseline`` with the covering assertions
+   * - Q2
+     - No bench run aborts a window in its first period while the previous
+       readout runs, so the bank gate's phase 63 term is never exercised;
+       with it removed all twelve runs still pass.
+     - minor
+     - None in the design. The bench is locked, so the case is listed as a
+       gap of the bench, as it was for ``context_load`` in 1.0.
+     - not covered (listed in the README)
+   * - Q3
+     - The records counted 22 ``core_clk`` root gates where there are 20
+       (the SB data gates now hang below the macro gates), and the tree
+       stage's guard would pass a lost gate.
+     - minor
+     - 20 throughout, and the flow fails on any other count.
+     - tree-stage log of t3 and r17
+   * - Q4
+     - The test-enable tree was built at placement, before the gates moved
+       to the entry at the tree stage, and its nets are dont_touch, which
+       left the moved gates on unbuffered wires of up to 1.56 mm.
+     - minor
+     - The gates are set at the entry at placement, before the test-enable
+       tree is built.
+     - setup in ``func`` (r17); ``make enable-tree``
+
 Surviving mutants
 -----------------
 

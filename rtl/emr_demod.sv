@@ -464,12 +464,14 @@ module emr_demod #(
   // SPECTRUM STORE AND MACROS
 
   logic         sbs_enable;
+  logic         sbs_clock_enable;
   logic         sbs_write;
   logic [7:0]   sbs_address;
   logic [63:0]  sbs_wdata;
   logic [63:0]  sbs_mask;
   logic [63:0]  sbs_rdata;
   logic         sbb_enable;
+  logic         sbb_clock_enable;
   logic         sbb_write;
   logic [7:0]   sbb_address;
   logic [63:0]  sbb_wdata;
@@ -524,12 +526,14 @@ module emr_demod #(
     .frame_index       (frame_index),
     .frame_data        (frame_data),
     .sbs_enable        (sbs_enable),
+    .sbs_clock_enable  (sbs_clock_enable),
     .sbs_write         (sbs_write),
     .sbs_address       (sbs_address),
     .sbs_wdata         (sbs_wdata),
     .sbs_mask          (sbs_mask),
     .sbs_rdata         (sbs_rdata),
     .sbb_enable        (sbb_enable),
+    .sbb_clock_enable  (sbb_clock_enable),
     .sbb_write         (sbb_write),
     .sbb_address       (sbb_address),
     .sbb_wdata         (sbb_wdata),
@@ -538,27 +542,29 @@ module emr_demod #(
   );
 
   emr_sram_spectrum u_sb_s (
-    .clk     (core_clk),
-    .rst_n   (core_reset_n),
-    .scan_en (core_gate_open),
-    .enable  (sbs_enable),
-    .write   (sbs_write),
-    .address (sbs_address),
-    .wdata   (sbs_wdata),
-    .mask    (sbs_mask),
-    .rdata   (sbs_rdata)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (core_gate_open),
+    .enable       (sbs_enable),
+    .clock_enable (sbs_clock_enable),
+    .write        (sbs_write),
+    .address      (sbs_address),
+    .wdata        (sbs_wdata),
+    .mask         (sbs_mask),
+    .rdata        (sbs_rdata)
   );
 
   emr_sram_spectrum u_sb_b (
-    .clk     (core_clk),
-    .rst_n   (core_reset_n),
-    .scan_en (core_gate_open),
-    .enable  (sbb_enable),
-    .write   (sbb_write),
-    .address (sbb_address),
-    .wdata   (sbb_wdata),
-    .mask    (sbb_mask),
-    .rdata   (sbb_rdata)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (core_gate_open),
+    .enable       (sbb_enable),
+    .clock_enable (sbb_clock_enable),
+    .write        (sbb_write),
+    .address      (sbb_address),
+    .wdata        (sbb_wdata),
+    .mask         (sbb_mask),
+    .rdata        (sbb_rdata)
   );
 
   // RECORDS

@@ -528,4 +528,35 @@ module emr_dft_lane #(
     end
   end
 
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. access_valid marks the cycle after a port A read.
+  always @(posedge clk) begin
+    assert ((u_issue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane issue gate open under the closed root gate");
+    assert ((u_period_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane period gate open under the closed root gate");
+    assert ((u_access_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane access gate open under the closed root gate");
+    assert ((u_read_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane read gate open under the closed root gate");
+    assert ((u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane difference gate open under the closed root gate");
+    assert ((u_twiddle_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane twiddle gate open under the closed root gate");
+    assert ((u_product_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane product gate open under the closed root gate");
+    assert ((u_sum_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("lane sum gate open under the closed root gate");
+
+    assert (((u_state_re.read_enable | u_state_im.read_enable)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("state macro read with the lane root gate closed");
+    assert (((u_state_re.write_enable | u_state_im.write_enable)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("state macro write with the lane root gate closed");
+    assert ((access_valid & ~(u_read_gate.enable | u_read_gate.test_enable)) !== 1'b1)
+      else $error("state read data edge removed by the read gate");
+  end
+
 endmodule

@@ -244,4 +244,35 @@ module emr_ingress (
   assign fe_tx_coil   = output_q[6:1] & {6{~scan_mode}};
   assign fe_rx_window = output_q[0] & ~scan_mode;
 
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. Both delay-line macros share their enable, write
+  // and address nets, so u_delay0 stands for the pair.
+  logic delay_read;         // delay-line read at the last edge
+  logic delay_read_upper;   // of the upper word, for old_high
+
+  always @(posedge clk) begin
+    delay_read       <= u_delay0.enable & ~u_delay0.write;
+    delay_read_upper <= u_delay0.address[0];
+
+    assert ((u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress sample gate open under the closed root gate");
+    assert ((u_control_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress control gate open under the closed root gate");
+    assert ((u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress difference gate open under the closed root gate");
+    assert ((u_delay_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress delay gate open under the closed root gate");
+    assert ((u_old_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress old_low gate open under the closed root gate");
+    assert ((u_old_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("ingress old_high gate open under the closed root gate");
+
+    assert (((u_delay0.enable | u_delay1.enable) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("delay-line access with the ingress root gate closed");
+    assert ((delay_read & ~(delay_read_upper ? (u_old_high_gate.enable | u_old_high_gate.test_enable)
+                                             : (u_old_low_gate.enable | u_old_low_gate.test_enable))) !== 1'b1)
+      else $error("delay-line read data edge removed by the old-sample gate");
+  end
+
 endmodule

@@ -817,4 +817,47 @@ module emr_readout #(
                          | baseline_read | read_delayed | hold_load;
   assign root_enable   = pass_start | pass_busy;
 
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. pass_period loads in every phase 63 but changes
+  // only when it or next_readout is set, so only those loads are checked.
+  always @(posedge clk) begin
+    assert ((u_tail_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout tail gate open under the closed root gate");
+    assert ((u_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout request gate open under the closed root gate");
+    assert ((u_baseline_hold_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout baseline hold gate open under the closed root gate");
+    assert ((g_lane[1].g_delayed.u_delay_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout lane 1 delay gate open under the closed root gate");
+    assert ((u_summary_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout summary gate open under the closed root gate");
+    assert ((u_context_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout context gate open under the closed root gate");
+    assert ((u_frame_end_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("readout frame end gate open under the closed root gate");
+
+    assert ((period_end & (pass_period | next_readout) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("pass_period load with the readout root gate closed");
+    assert ((pass_done & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("window_count load with the readout root gate closed");
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_covering
+    always @(posedge clk) begin
+      assert ((g_lane[lane].u_round_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout round gate open under the closed root gate, lane %0d", lane);
+      assert ((g_lane[lane].u_sub_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout sub gate open under the closed root gate, lane %0d", lane);
+      assert ((g_lane[lane].u_last_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout last gate open under the closed root gate, lane %0d", lane);
+      assert ((g_lane[lane].u_spectrum_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout spectrum gate open under the closed root gate, lane %0d", lane);
+      assert ((g_lane[lane].u_mag_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout mag gate open under the closed root gate, lane %0d", lane);
+      assert ((g_lane[lane].u_best_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("readout best gate open under the closed root gate, lane %0d", lane);
+    end
+  end
+
 endmodule

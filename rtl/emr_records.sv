@@ -366,4 +366,35 @@ module emr_records (
   assign mcu_rec_valid = output_valid & ~scan_mode;
   assign mcu_irq       = irq_line & ~scan_mode;
 
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. output_valid loads whenever it is clear, but with
+  // nothing queued that load keeps it clear, so only the other loads are checked.
+  always @(posedge clk) begin
+    assert ((u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("records queue gate open under the closed root gate");
+    assert ((u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("records count gate open under the closed root gate");
+    assert ((u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("records output gate open under the closed root gate");
+
+    assert (((~output_valid | mcu_rec_ready) & (output_valid | queued)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("output_valid load with the records root gate closed");
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_channel_covering
+    always @(posedge clk) begin
+      assert ((g_channel[c].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("records channel summary gate open under the closed root gate, channel %0d", c);
+    end
+  end
+
+  for (genvar f = 0; f < 2; f++) begin : g_frame_covering
+    always @(posedge clk) begin
+      assert ((g_frame[f].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("records frame summary gate open under the closed root gate, record %0d", f);
+    end
+  end
+
 endmodule

@@ -444,7 +444,11 @@ module emr_sequencer (
 
   assign context_load = (advance & (window_end | window_abort) & ~readout_on)
                       | ((phase == 6'd63) & context_deferred);
-  assign bank_load    = (advance & (window_end | window_abort)) | ((phase == 6'd63) & context_deferred);
+
+  // The bank gate stands at the clock entry, so it opens from the phase
+  // counter alone: in phase 62 for a window end or abort, and in phase 63
+  // for a deferred context.
+  assign bank_load    = (phase == 6'd62) | ((phase == 6'd63) & context_deferred);
 
   emr_clock_gate u_bank_gate (
     .clk         (clk),
@@ -556,6 +560,19 @@ module emr_sequencer (
       drive_level <= drive_level_next;
       drive_left  <= drive_left_next;
     end
+  end
+
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. The gates here are clocked by clk, so only the
+  // loads of the period state and bank registers are checked. The phase 63
+  // clear of context_deferred changes it only when it is set.
+  always @(posedge clk) begin
+    assert (((advance | align_now | commit | error_now) & ~(u_state_gate.enable | u_state_gate.test_enable)) !== 1'b1)
+      else $error("period state load with the state gate closed");
+    assert (((((phase == 6'd63) & context_deferred) | (advance & (window_end | window_abort)))
+             & ~(u_bank_gate.enable | u_bank_gate.test_enable)) !== 1'b1)
+      else $error("readout bank load with the bank gate closed");
   end
 
 endmodule

@@ -55,6 +55,7 @@ module emr_spectrum_store #(
 
   // SB_S MACRO
   output logic        sbs_enable,
+  output logic        sbs_clock_enable,
   output logic        sbs_write,
   output logic [7:0]  sbs_address,
   output logic [63:0] sbs_wdata,
@@ -63,6 +64,7 @@ module emr_spectrum_store #(
 
   // SB_B MACRO
   output logic        sbb_enable,
+  output logic        sbb_clock_enable,
   output logic        sbb_write,
   output logic [7:0]  sbb_address,
   output logic [63:0] sbb_wdata,
@@ -202,6 +204,7 @@ module emr_spectrum_store #(
   // SB_S PORT
 
   assign sbs_enable  = spectrum_write | store_read | back_upper_read | (grant_spectrum & ~sb_write);
+  assign sbs_clock_enable = spectrum_write | store_read | back_upper_read | (sb_request & ~sb_macro);
   assign sbs_write   = spectrum_write;
   assign sbs_address = spectrum_write ? spectrum_address
                                       : ((store_read | back_upper_read) ? store_address : sb_address);
@@ -229,6 +232,9 @@ module emr_spectrum_store #(
       sbb_enable  = 1'b0;
     end
   end
+
+  // Clock enable of the SB_B macro gate, from registers alone
+  assign sbb_clock_enable = baseline_read | store_read | back_write | (sb_request & sb_macro);
 
   assign sbb_wdata = back_write ? back_word : {sb_wdata, sb_wdata};
   assign sbb_mask  = back_write ? '1 : (sb_half ? {byte_mask, 32'd0} : {32'd0, byte_mask});
@@ -1031,5 +1037,77 @@ module emr_spectrum_store #(
   end
 
   assign back_word = {word_high, word_low};
+
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. The tracker, position unit and divider run on
+  // compute_clk, so their gates are checked here against u_compute_gate. The
+  // load enables of their sample counts and divider steps are terms of their
+  // own gates' enables, so the gate checks cover them.
+  always @(posedge clk) begin
+    assert ((u_valid_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store valid gate open under the closed root gate");
+    assert ((u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store queue gate open under the closed root gate");
+    assert ((u_head_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store head gate open under the closed root gate");
+    assert ((u_presence_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store presence gate open under the closed root gate");
+    assert ((u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store sample gate open under the closed root gate");
+    assert ((u_axis_result_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store axis_result gate open under the closed root gate");
+    assert ((u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store count gate open under the closed root gate");
+    assert ((u_back_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store back gate open under the closed root gate");
+    assert ((u_back_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store back_request gate open under the closed root gate");
+    assert ((u_back_write_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store back_write gate open under the closed root gate");
+    assert ((u_step_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store step gate open under the closed root gate");
+    assert ((u_word_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store word_low gate open under the closed root gate");
+    assert ((u_word_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("store word_high gate open under the closed root gate");
+
+    assert (((grant_spectrum | grant_baseline | ack_seen) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("AXI access load with the store root gate closed");
+    assert (((reload_request | reload_go) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("reload_pending load with the store root gate closed");
+    assert ((((front_state != IDLE) | queue_pop | back_active) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("frame-end state load with the store root gate closed");
+
+    // Compute branch
+    assert ((u_tracker.u_operand_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("tracker operand gate open under the closed compute gate");
+    assert ((u_tracker.u_mac_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("tracker mac gate open under the closed compute gate");
+    assert ((u_tracker.u_frac_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("tracker frac gate open under the closed compute gate");
+    assert ((u_tracker.u_pressure_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("tracker pressure gate open under the closed compute gate");
+    assert ((u_position.u_absolute_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position absolute gate open under the closed compute gate");
+    assert ((u_position.u_magnitude_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position magnitude gate open under the closed compute gate");
+    assert ((u_position.u_scale_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position scale gate open under the closed compute gate");
+    assert ((u_position.u_weighted_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position weighted gate open under the closed compute gate");
+    assert ((u_position.u_sum_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position sum gate open under the closed compute gate");
+    assert ((u_position.u_moment_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position moment gate open under the closed compute gate");
+    assert ((u_position.u_result_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("position result gate open under the closed compute gate");
+    assert ((u_divider.u_data_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("divider data gate open under the closed compute gate");
+    assert ((u_divider.u_divisor_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("divider divisor gate open under the closed compute gate");
+    assert ((u_divider.u_exact_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+      else $error("divider exact gate open under the closed compute gate");
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module emr_sram_spectrum (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,    // memory enable for this cycle
+  input  logic        clock_enable, // registered terms only, covers enable
   input  logic        write,     // write when set, read otherwise
   input  logic [7:0]  address,
   input  logic [63:0] wdata,
@@ -18,10 +19,12 @@ module emr_sram_spectrum (
 
   // MACRO CLOCK
   // Open for every access and for the edge after a read, which registers
-  // the read data.
+  // the read data. The gate stands at the clock entry, far from the store,
+  // so its enable is a superset of the memory enable made of register
+  // outputs alone.
   emr_clock_gate u_macro_gate (
     .clk         (clk),
-    .enable      (enable | read_pending),
+    .enable      (clock_enable | read_pending),
     .test_enable (scan_en),
     .gclk        (macro_clk)
   );
@@ -70,6 +73,18 @@ module emr_sram_spectrum (
     end else begin
       rdata <= macro_dout;
     end
+  end
+
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass.
+  always @(posedge clk) begin
+    assert ((enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
+      else $error("SB access with the macro gate closed");
+    assert ((u_data_gate.enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
+      else $error("SB data gate open under the closed macro gate");
+    assert ((read_pending & ~(u_data_gate.enable | u_data_gate.test_enable)) !== 1'b1)
+      else $error("SB read data edge removed by the data gate");
   end
 
 endmodule

@@ -159,4 +159,14 @@ module emr_twiddle #(
     end
   end
 
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass.
+  always @(posedge clk) begin
+    assert ((u_position_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("twiddle position gate open under the closed root gate");
+    assert ((u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      else $error("twiddle output gate open under the closed root gate");
+  end
+
 endmodule

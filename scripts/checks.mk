@@ -15,7 +15,7 @@ CHECK_ENV := CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST="$(NETL
 
 project-checks: scan-shift xcheck power-ratios power-split
 
-project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios selftest-power-split
+project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios selftest-power-split selftest-covering
 
 # Gate-level simulation models of the kit's cells, from Liberty. The latch
 # clock gates are missing there and come from scripts/scan_shift_gate.v.
@@ -79,3 +79,9 @@ selftest-power-ratios: $(CHECK_CELLS)
 	@grep "/ fine .*MISS$$" $(CHECKS_OUT)/selftest_idle/check.log \
 	  || { tail -12 $(CHECKS_OUT)/selftest_idle/check.log; echo "selftest: power-ratios failed, but not on a ratio"; exit 1; }
 	@echo "selftest: power-ratios rejects ratios over their limits"
+
+# Every clock gate covering assertion must stop its bench run on a copy of
+# the RTL with one fault planted against it, and the unmodified copy passes.
+.PHONY: selftest-covering
+selftest-covering:
+	CHECK_JOBS=$(CHECK_JOBS) CHECK_OUT=$(CHECKS_OUT)/covering_selftest bash scripts/covering_selftest.sh
