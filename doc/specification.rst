@@ -603,20 +603,35 @@ Clock trees
 
 ``core_clk`` enters in the middle of the south edge, below the gap between
 RE0 and IM0, and ``axi_clk`` at the south-east corner. The ``core_clk`` root
-gates stand at the entry, in the lane 0 channel above the pin, and are held
-there through the tree stage. The full-rate part of ``core_clk`` is then the
-pin net, the entry buffers, the gates' clock pins and one branch to the
-free-running registers, and each unit's distribution runs from the entry
-below its own gate, so it toggles only in the cycles that the unit needs.
-In release 1.0 the tree builder moved every gate to the middle of its
+gates of lane 0, the readout, the spectrum store, the records and the SB
+macros stand at the entry, in the lane 0 channel above the pin. Those of the
+sequencer, the register block, the ingress, the twiddle table and lane 1
+stand beside the sequencer's phase counter, at the far end of the one
+full-rate branch that carries the clock to the free-running registers
+(phase counter and ``strobe_q``) and that runs there in any case. Both
+groups are set at placement and held through the tree stage. The full-rate
+part of ``core_clk`` is then the pin net, one ``buf_2`` for the entry's
+gates, the gates' clock pins and that branch, and each unit's distribution
+runs below its own gate, so it toggles only in the cycles that the unit
+needs. In release 1.0 the tree builder moved every gate to the middle of its
 sinks, and the full-rate trunk to them took 0.63 mW of coarse search's
 3.58 mW (``runs/entry_gate_estimate.rst``). The ``axi_clk`` gates stay with
 the front end, whose free-running registers need the trunk there anyway.
 
+The tree builder spans a net's sinks with an H-tree of ``buf_8`` cells,
+which for sinks within 40 um of each other, or for a few registers across
+the die, runs at full rate for nothing (trials t3 to t6 in
+``runs/r17_short_clock.rst``). The full-rate nets are therefore rebuilt
+by hand after the tree is built: the entry's gates on one ``buf_2`` for each
+eight, and the free-running branch and the whole ``axi_clk`` tree as a row
+of ``buf_4`` repeaters 300 um apart with one ``buf_4`` for each group of at
+most eight sinks no wider than 150 um, fed from the nearest repeater.
+
 Only the gates are early. Every register, free-running or gated, is
 balanced to the tree's common arrival, so the gates' enables, which come
 from the units' registers, travel back to the entry as plain timing paths
-with about 3 ns for their logic and wire. The worst of them is reported at
+with about 3 ns for their logic and wire at the entry and about 0.6 ns
+more at the phase counter. The worst of them is reported at
 the tree stage and on the final database (``cts_root_enables.txt`` and
 ``final_root_enables.txt``). Trial j of run r7 missed these paths by 6 ns
 on a tree whose registers still spread from 3 to 8 ns

@@ -181,15 +181,12 @@ proc balance_trees {report update} {
         set first [$load getInst]
       }
     }
-    # remove_buffers strips every buffer of the design when its argument is
-    # empty or matches nothing, so it only ever gets one name that exists.
+    # The cell goes in the database: remove_buffers stops with GRT-0703 on
+    # routed nets during an incremental global route (trial t4).
     set master sg13g2_buf_4
     if {$first ne "NULL"} {
       set name [$first getName]
-      if {[$block findInst $name] eq "NULL"} {
-        fail "balance buffer $name vanished"
-      }
-      remove_buffers $name
+      remove_tree_cell $first
       puts $handle "removed $name"
     } else {
       lassign [clock_entry $earlier] x y
@@ -1101,10 +1098,33 @@ proc core_root_gates {} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 }
 
-# The root gates stand in the lane 0 channel above the core_clk pin, in four
-# columns 12 um apart, on the first rows above every blockage over the pin
-# (the south macro row and its pin-side halo). Placement then legalizes
-# them.
+# Root gates whose units lie round the sequencer stand beside the
+# sequencer's phase counter instead, at the far end of the free-running
+# branch, which runs there at full rate in any case. Their enables come from
+# the sequencer's registers, which missed setup at the entry by up to
+# 0.84 ns (trial t6), and the far end sees the clock about 0.5 ns later.
+proc far_root_gate {inst} {
+  return [regexp {^u_(sequencer|registers|ingress|twiddle|lane1)\.} [$inst getName]]
+}
+
+# The entry's root gates stand in the lane 0 channel above the core_clk
+# pin, on the first rows above every blockage over the pin (the south macro
+# row and its pin-side halo), and the far ones at the phase counter. Both
+# groups stand in four columns 12 um apart. Placement then legalizes them.
+proc gate_block {gates x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [expr {round(3.78 * $dbu)}]
+  set columns 4
+  set index 0
+  foreach inst $gates {
+    set column [expr {$index % $columns}]
+    $inst setLocation [expr {$x + round((($column - ($columns - 1) / 2.0) * 12 - 5) * $dbu)}] \
+      [expr {$y + ($index / $columns) * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
 proc place_root_gates {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -1124,18 +1144,198 @@ proc place_root_gates {} {
     }
   }
   set entry_y [expr {[$core yMin] + int(ceil(double($entry_y - [$core yMin]) / $row_height)) * $row_height + $row_height}]
-  set columns 4
-  set index 0
-  set gates [core_root_gates]
-  foreach inst $gates {
-    set column [expr {$index % $columns}]
-    set x [expr {$entry_x + round((($column - ($columns - 1) / 2.0) * 12 - 5) * $dbu)}]
-    set y [expr {$entry_y + ($index / $columns) * $row_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
+  set phase {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_sequencer.phase*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend phase [list $inst {*}[pin_xy [$inst findITerm CLK]]]
+    }
   }
-  puts [format "root clock gates: %d set at the core_clk entry (%.1f, %.1f um)" [llength $gates] \
-    [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}]]
+  if {![llength $phase]} {
+    fail "no phase counter register found"
+  }
+  lassign [centre $phase] far_x far_y
+  set gates [core_root_gates]
+  set near [lmap inst $gates {expr {[far_root_gate $inst] ? [continue] : $inst}}]
+  set far [lmap inst $gates {expr {[far_root_gate $inst] ? $inst : [continue]}}]
+  gate_block $near $entry_x $entry_y
+  gate_block $far $far_x [expr {$far_y + 2 * $row_height}]
+  puts [format "root clock gates: %d set at the core_clk entry (%.1f, %.1f um), %d at the phase counter (%.1f, %.1f um)" \
+    [llength $near] [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}] \
+    [llength $far] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
   return $gates
+}
+
+# FULL-RATE PART OF CORE_CLK
+# The tree builder spans each net's sinks with an H-tree of buf_8 cells: for
+# the 20 gates within 40 um of the entry it made two levels of five buf_8,
+# and for the free-running registers a tree over the die from the entry to
+# the sequencer (trial t5: 0.10 and 0.17 mW at full rate). Both run at full
+# rate, so they are rebuilt by hand from the smallest cells that meet the
+# slew limit.
+
+# Tree cells below a net, down to the first pin that is no tree cell's.
+proc tree_below {net} {
+  set cells {}
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst] && [$inst getName] ne "core_free_clock"} {
+        lappend cells $inst
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $cells $sinks]
+}
+
+proc destroy_tree_cells {cells} {
+  set nets {}
+  foreach cell $cells {
+    lappend nets [[$cell findITerm X] getNet]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $cell
+  }
+  return $nets
+}
+
+# Nets left with no pin once their cells and sinks are gone.
+proc destroy_empty_nets {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc new_clock_cell {master name x y input} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  return $output
+}
+
+# A spine: the sinks below a net, in groups of at most 8 no wider than
+# 150 um, each behind a buf_4 at its centre, fed from the nearest of a row
+# of buf_4 repeaters, 300 um apart, that runs from the net's driver to the
+# farthest group, along y first and then x.
+proc build_spine {net prefix handle} {
+  global fanout_limit
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [tree_below $net] cells sinks
+  set nets [destroy_tree_cells $cells]
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    lassign [pin_xy $driver] root_x root_y
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found root_x root_y
+  }
+  set items {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    lappend items [list $iterm {*}[pin_xy $iterm]]
+  }
+  destroy_empty_nets $nets
+  set groups [location_groups $items $fanout_limit [expr {150 * $dbu}]]
+
+  # The row of repeaters toward the farthest group.
+  set far {}
+  foreach group $groups {
+    lassign [centre $group] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {![llength $far] || $distance > [lindex $far 0]} {
+      set far [list $distance $x $y]
+    }
+  }
+  lassign $far length far_x far_y
+  set taps [list [list $net $root_x $root_y]]
+  set steps [expr {int(floor($length / (300.0 * $dbu)))}]
+  set dy [expr {$far_y - $root_y}]
+  set tap_net $net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {300.0 * $dbu * $step}]
+    if {$along <= abs($dy)} {
+      set x $root_x
+      set y [expr {$root_y + ($dy < 0 ? -$along : $along)}]
+    } else {
+      set y $far_y
+      set x [expr {$root_x + ($far_x < $root_x ? -1 : 1) * ($along - abs($dy))}]
+    }
+    set tap_net [new_clock_cell sg13g2_buf_4 ${prefix}_$step $x $y $tap_net]
+    lappend taps [list $tap_net $x $y]
+  }
+
+  # Each group from the nearest tap.
+  set index 0
+  foreach group $groups {
+    lassign [centre $group] x y
+    set best {}
+    foreach tap $taps {
+      lassign $tap tap_net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $tap_net]
+      }
+    }
+    set group_net [new_clock_cell sg13g2_buf_4 ${prefix}_group_[incr index] $x $y [lindex $best 1]]
+    foreach item $group {
+      [lindex $item 0] connect $group_net
+    }
+  }
+  puts $handle [format "%s: %d tree cells removed, %d sinks in %d groups, %d repeaters over %.0f um" \
+    [$net getName] [llength $cells] [llength $items] $index $steps [expr {$length / double($dbu)}]]
+}
+
+proc rebuild_full_rate {report} {
+  global fanout_limit
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $report w]
+  set port_net [root_net core_clk]
+
+  # Entry: the pin net drives the free-running branch's buffer and one
+  # buf_2 for each group of at most 8 gates.
+  lassign [tree_below $port_net] cells sinks
+  set nets [destroy_tree_cells $cells]
+  set gates {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    if {[[$iterm getInst] getName] eq "core_free_clock"} {
+      $iterm connect $port_net
+    } else {
+      lassign [pin_xy $iterm] x y
+      lappend gates [list $iterm $x $y]
+    }
+  }
+  destroy_empty_nets $nets
+  set serial 0
+  foreach group [location_groups $gates $fanout_limit] {
+    lassign [centre $group] x y
+    set net [new_clock_cell sg13g2_buf_2 entry_clock_[incr serial] $x $y $port_net]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+  }
+  puts $handle "entry: [llength $cells] tree cells removed, [llength $gates] gates on $serial buf_2"
+
+  # Free-running branch of core_clk and the whole axi_clk tree.
+  set free_net [[[$block findInst core_free_clock] findITerm X] getNet]
+  build_spine $free_net free_clock $handle
+  build_spine [root_net axi_clk] axi_spine $handle
+  close $handle
+  puts [read [open $report]]
 }

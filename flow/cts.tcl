@@ -54,6 +54,32 @@ foreach inst $root_gates {
   }
 }
 puts "root clock gates: [llength $root_gates] held at the core_clk entry"
+
+# FREE-RUNNING BRANCH
+# The registers on the core_clk pin net itself (phase counter, strobe_q,
+# reset synchronizer) and the root gates at the phase counter move behind
+# one buffer at the entry, so that the pin net holds the entry's gates and
+# that buffer alone and its tree stays at the entry. Left on the pin net, they made the tree builder span the die with
+# an H-tree of 13 buf_8 (trial t3: 0.28 mW at full rate).
+lassign [clock_entry core_clk] entry_x entry_y
+lassign [pin_xy [[lindex $root_gates 0] findITerm CLK]] gate_x gate_y
+set free_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] core_free_clock]
+$free_root setLocation $entry_x $gate_y
+$free_root setPlacementStatus PLACED
+set free_net [odb::dbNet_create $block core_free_clock_net]
+$free_net setSigType CLOCK
+set moved 0
+foreach iterm [[root_net core_clk] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]] && ![far_root_gate $inst]} continue
+  $iterm disconnect
+  $iterm connect $free_net
+  incr moved
+}
+[$free_root findITerm A] connect [root_net core_clk]
+[$free_root findITerm X] connect $free_net
+puts "free-running registers and far root gates behind core_free_clock: $moved"
 split_gate_sides $reports/cts_sides.txt
 
 detailed_placement
@@ -81,6 +107,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -no_insertion_delay
 set_propagated_clock [all_clocks]
+rebuild_full_rate $reports/cts_full_rate.txt
 set ::clock_tree_built 1
 read_constraints flow
 buffer_gate_outputs $reports/cts_gate_buffers.txt
