@@ -539,9 +539,12 @@ Test and power
   entry (see Clock trees). Each SB macro's clock comes from a gate of its
   own, open for every access and for the edge after each read, and the
   sequencer's readout bank registers hang below a gate that opens at each
-  window end, abort and deferred context load. Only the sample timer, the
-  slot counters, ``strobe_q`` and the synchronizers run free. Idle macros
-  have their memory enables low.
+  window end, abort and deferred context load. The AXI front end's
+  handshake registers (state, ready, valid, response and request) hang
+  below a gate that is open outside the idle state and when a read, or a
+  write with its data, arrives in it. Only the sample timer, the slot
+  counters, ``strobe_q`` and the synchronizers run free. Idle macros have
+  their memory enables low.
 * Covering rule: no register or SRAM is enabled in a cycle in which a gate
   above it is closed, the edge after an SRAM read included. Assertions in
   the RTL check it in every bench run from time 0.
@@ -731,6 +734,15 @@ named in its commit. Changes since the freeze:
   (``runs/entry_gate_estimate.rst``), in which the SB taps and these
   registers would otherwise stay at full rate. Review: the release 1.1 rows
   in ``doc/design_review.rst``.
+* Release 1.1: the SB macro gates open on register terms alone, a superset
+  of the memory enable, and the bank gate in phase 62 and in phase 63 with a
+  deferred context. Reason: review finding Q1 and the enable slacks at the
+  tree stage of trial t3.
+* Release 1.1: the AXI front end's handshake registers move below a gate,
+  ``u_control_gate``. Reason: the power split at the tree stage of trial
+  t11, where coarse search met 15% by 0.02% and the front end's eleven
+  free-running registers took about 0.03 mW at full rate
+  (``runs/r17_short_clock.rst``). Review: finding Q5.
 
 =========================  ===============================================  ===========  ===================
 row, south to north        macros, west to east                             orientation  pins face

@@ -1229,8 +1229,8 @@ proc new_clock_cell {master name x y input} {
   return $output
 }
 
-# A spine: the sinks below a net, in groups of at most 8 no wider than
-# 150 um, each behind a buf_4 at its centre, fed from the nearest of a row
+# A spine: the sinks below a net, in groups of at most 8 (gates no wider
+# than 150 um), each behind a buf_4 at its centre, fed from the nearest of a row
 # of buf_4 repeaters, 300 um apart, that runs from the net's driver to the
 # farthest group, along y first and then x.
 proc build_spine {net prefix handle} {
@@ -1250,7 +1250,35 @@ proc build_spine {net prefix handle} {
     lappend items [list $iterm {*}[pin_xy $iterm]]
   }
   destroy_empty_nets $nets
-  set groups [location_groups $items $fanout_limit [expr {150 * $dbu}]]
+
+  # Gates and registers never share a group: a register group is a subtree
+  # of its own and gets one delay chain, where registers beside gates each
+  # took one (trial t8: eleven delay cells for the seven registers at the
+  # phase counter). Registers within 150 um of the net's driver and the
+  # others are grouped apart, by count alone, so that the fewest chains
+  # serve them (trial t9: a bound of 250 um split strobe_q from the phase
+  # counter); the fanout split below them comes after the chain.
+  set gate_items {}
+  set register_items {}
+  foreach item $items {
+    if {[string match {sg13g2_*lgcp_*} [[[[lindex $item 0] getInst] getMaster] getName]]} {
+      lappend gate_items $item
+    } else {
+      lappend register_items $item
+    }
+  }
+  set near_items {}
+  set far_items {}
+  foreach item $register_items {
+    if {abs([lindex $item 1] - $root_x) + abs([lindex $item 2] - $root_y) < 150 * $dbu} {
+      lappend near_items $item
+    } else {
+      lappend far_items $item
+    }
+  }
+  set groups [concat [location_groups $gate_items $fanout_limit [expr {150 * $dbu}]] \
+    [location_groups $near_items $fanout_limit] [location_groups $far_items $fanout_limit]]
+  set groups [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
 
   # The row of repeaters toward the farthest group.
   set far {}

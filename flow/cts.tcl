@@ -62,7 +62,8 @@ puts "root clock gates: [llength $root_gates] held at the core_clk entry"
 # that buffer alone and its tree stays at the entry. Left on the pin net, they made the tree builder span the die with
 # an H-tree of 13 buf_8 (trial t3: 0.28 mW at full rate).
 lassign [clock_entry core_clk] entry_x entry_y
-lassign [pin_xy [[lindex $root_gates 0] findITerm CLK]] gate_x gate_y
+set entry_gates [lmap inst $root_gates {expr {[far_root_gate $inst] ? [continue] : $inst}}]
+lassign [pin_xy [[lindex $entry_gates 0] findITerm CLK]] gate_x gate_y
 set free_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] core_free_clock]
 $free_root setLocation $entry_x $gate_y
 $free_root setPlacementStatus PLACED

@@ -68,7 +68,22 @@ module emr_axi_frontend (
 
   // A read and a write waiting together: the read goes first. No request is
   // raised while the core still holds the acknowledge of an earlier one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CONTROL CLOCK
+  // The handshake registers change only outside the idle state or on a
+  // request arriving in it, so they stop while the port is quiet.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = (state != STATE_IDLE) | s_axi_arvalid | (s_axi_awvalid & s_axi_wvalid);
+
+  emr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= STATE_IDLE;
       s_axi_arready <= 1'b0;
@@ -150,7 +165,7 @@ module emr_axi_frontend (
 
   assign read_load = ~s_axi_rvalid | s_axi_rready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_load) begin
@@ -184,7 +199,7 @@ module emr_axi_frontend (
 
   assign write_load = ~s_axi_bvalid | s_axi_bready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= RESP_OKAY;
@@ -192,6 +207,15 @@ module emr_axi_frontend (
       s_axi_bvalid <= write_done;
       s_axi_bresp  <= write_done ? response : RESP_OKAY;
     end
+  end
+
+  // CLOCK GATE COVERING
+  // Each check fails only on a known violation, so the unknown enables of a
+  // four-state start pass. Every handshake register below the control gate
+  // changes only outside the idle state or on a request arriving in it.
+  always @(posedge clk) begin
+    assert (((state != STATE_IDLE) & ~(u_control_gate.enable | u_control_gate.test_enable)) !== 1'b1)
+      else $error("AXI handshake state with the control gate closed");
   end
 
 endmodule

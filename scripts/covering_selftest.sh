@@ -141,6 +141,10 @@ fault reload_pending emr_spectrum_store.sv edges "reload_pending load with the s
 fault frame_end_state emr_spectrum_store.sv workload "frame-end state load with the store root gate closed" \
   '/assign frame_busy / s/(front_state != IDLE)/(front_state != IDLE \& front_state != AXIS_START)/'
 
+# AXI front end
+fault axi_control emr_axi_frontend.sv sbaccess "AXI handshake state with the control gate closed" \
+  '/assign control_enable / s/(state != STATE_IDLE)/(state == STATE_REQUEST)/'
+
 # Sequencer
 close_gate emr_sequencer.sv u_state_gate advance period_state "period state load with the state gate closed" idle
 close_gate emr_sequencer.sv u_bank_gate advance readout_bank "readout bank load with the bank gate closed" workload
