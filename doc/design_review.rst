@@ -215,8 +215,10 @@ runs/entry_gate_estimate.rst) was reviewed by one reviewer who had no part
 in it, against the released design, before any RTL or flow change (P1 to
 P8). The RTL change that the estimate asked for (commit ``ed036f0``: a gate
 on each SB macro clock and one over the sequencer's bank registers) and the
-planned pin move were then reviewed the same way (Q1 to Q4). No flow run
-was made for either review. The release run is r17.
+planned pin move were then reviewed the same way (Q1 to Q4), and so was
+the last RTL change, the AXI front end's control gate of commit ``187cd91``
+(Q5 to Q7). No flow run was made for these reviews. The release run is
+r17.
 
 .. list-table::
    :header-rows: 1
@@ -326,17 +328,51 @@ was made for either review. The release run is r17.
      - The gates are set at the entry at placement, before the test-enable
        tree is built.
      - setup in ``func`` (r17); ``make enable-tree``
+   * - Q5
+     - The front end's covering assertion checked a term of the gate's own
+       enable, so it could never fail. With the response state left on
+       ``rready || bready``, a read response is repeated while the gate is
+       closed and the assertion stays silent.
+     - minor
+     - The assertion now requires every handshake register below the gate
+       to hold its idle value while the gate is closed, and its planted
+       fault keeps ``s_axi_arready`` set after the address handshake.
+     - ``sbaccess``; ``make selftest-covering``
+   * - Q6
+     - With the front end's handshake registers gated, the only
+       free-running ``axi_clk`` registers are the reset synchronizer's two
+       stages, so the ``axi_clk`` trunk to the north-east corner runs at
+       full rate for three gate clock pins, and the specification's reason
+       for keeping the ``axi_clk`` gates there no longer holds.
+     - minor
+     - The specification gives the reason that stands: the front end's
+       gates take their enables from port inputs and the front end's own
+       state in the north-east corner. Moving them to the ``axi_clk``
+       entry was not tried in 1.1 and is listed as open.
+     - r17 power split
+   * - Q7
+     - The figures quoted for the control gate (14.98% and -0.073 ns at the
+       tree stage) came from trial t11, which ran without it.
+     - minor
+     - The release run r17 measures it.
+     - r17 power ratios and ``final_root_enables.txt``
 
 Surviving mutants
 -----------------
 
 On runs r10 to r16 the sign-off draw (default seed) catches 29 of 30
 mutants over all modules and 16 of 20 in control logic with the twelve
-bench runs. The mutant that survives over all modules, ``scan_en`` stuck at
-0 in the AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the
-S7 change and stays with S8: no bench run raises ``scan_en``, so no run sees
-the gates held open by it. A run that holds ``scan_en`` high and checks that
-a gated register loads is still to be written. The ``backpressure``
+bench runs; from commit ``ed036f0`` on it catches 28 of 30 and 16 of 20.
+The mutant that survives over all modules, ``scan_en`` stuck at 0 in the
+AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the S7 change
+and stays with S8: no bench run raises ``scan_en``, so no run sees the gates
+held open by it. A run that holds ``scan_en`` high and checks that a gated
+register loads is still to be written, and the bench is locked while the
+1.1 work goes on. The second, ``u_sb_s.read_pending`` never reset
+(``rtl/emr_sram_spectrum.sv:55``), came with the SB macro gate of 1.1: a
+flop that starts at 1 opens the macro and data gates for one edge and loads
+the read data register, which nothing reads before the next read of SB_S
+overwrites it, so no output differs; it stays listed. The ``backpressure``
 run catches an inverted clock on channel 8's summary gate and a stuck
 ``frame_unsent_kept``, and ``edges`` catches an inverted divider remainder
 bit with a window whose numerators divide exactly. The four that survive in control logic were traced, and no

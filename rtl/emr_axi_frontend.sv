@@ -211,11 +211,14 @@ module emr_axi_frontend (
 
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
-  // four-state start pass. Every handshake register below the control gate
-  // changes only outside the idle state or on a request arriving in it.
+  // four-state start pass. While the control gate is closed every handshake
+  // register below it must hold its idle value, or a ready, valid or
+  // response would be held or repeated.
   always @(posedge clk) begin
-    assert (((state != STATE_IDLE) & ~(u_control_gate.enable | u_control_gate.test_enable)) !== 1'b1)
-      else $error("AXI handshake state with the control gate closed");
+    assert ((~(u_control_gate.enable | u_control_gate.test_enable)
+             & (s_axi_arready | s_axi_awready | s_axi_wready | axi_request | s_axi_rvalid | s_axi_bvalid
+                | (s_axi_bresp != RESP_OKAY))) !== 1'b1)
+      else $error("AXI handshake register busy with the control gate closed");
   end
 
 endmodule

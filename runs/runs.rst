@@ -371,3 +371,93 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,540 / 701,723
      - ``r14_closure.rst``, ``r16_worst_paths.rst``
+   * - t1
+     - ed036f0, root gates moved to the entry at the tree stage, core_clk pin in the middle of the south edge
+     - tree stage: enable wires unbuffered; power not measured
+     - -4.521 (tree stage, root gate enable)
+     - -13.6
+     - -0.030 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t3
+     - ed036f0, root gates set at the entry at placement
+     - tree stage; coarse/fine 15.8% on placement estimates
+     - -0.600 (tree stage)
+     - -1.47
+     - -0.034 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t4
+     - ed036f0 with the SB and bank gate enables of a9f9910
+     - routed; second repair round stopped on GRT-0703 in balance_trees
+     - -0.573 (tree stage), -0.484 (first extracted round)
+     - -0.57
+     - -0.035 (fast, tree stage)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t5
+     - ed036f0, free-running registers behind one buffer at the entry
+     - tree stage; coarse/fine 15.5%
+     - -0.542 (tree stage)
+     - -1.03
+     - -0.022 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t6
+     - ed036f0, full-rate nets rebuilt by hand
+     - tree stage; coarse/fine 15.1%
+     - -0.839 (tree stage)
+     - -1.78
+     - -0.036 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t8
+     - ed036f0, sequencer-side gates at the phase counter, axi_clk as a repeater row
+     - tree stage; coarse/fine 15.2%
+     - -0.098 (tree stage)
+     - -0.10
+     - +0.015 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t9
+     - ed036f0, gates and registers grouped apart
+     - tree stage; coarse/fine 15.1%
+     - -0.229 (tree stage)
+     - -0.28
+     - -0.009 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t10
+     - ed036f0, register groups by count
+     - tree stage; coarse/fine 15.0% (15.04%, a miss)
+     - -0.768 (tree stage)
+     - -0.96
+     - -0.012 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - t11
+     - ed036f0, the free-running branch's buffer at the entry
+     - tree stage; coarse/fine 14.98%
+     - -0.073 (tree stage)
+     - -0.12
+     - +0.007 (fast)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``

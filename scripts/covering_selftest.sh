@@ -142,8 +142,8 @@ fault frame_end_state emr_spectrum_store.sv workload "frame-end state load with 
   '/assign frame_busy / s/(front_state != IDLE)/(front_state != IDLE \& front_state != AXIS_START)/'
 
 # AXI front end
-fault axi_control emr_axi_frontend.sv sbaccess "AXI handshake state with the control gate closed" \
-  '/assign control_enable / s/(state != STATE_IDLE)/(state == STATE_REQUEST)/'
+fault axi_control emr_axi_frontend.sv sbaccess "AXI handshake register busy with the control gate closed" \
+  's/^          s_axi_arready <= 1.b0;/          s_axi_arready <= s_axi_arready;/'
 
 # Sequencer
 close_gate emr_sequencer.sv u_state_gate advance period_state "period state load with the state gate closed" idle
