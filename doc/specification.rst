@@ -619,7 +619,9 @@ runs below its own gate, so it toggles only in the cycles that the unit
 needs. In release 1.0 the tree builder moved every gate to the middle of its
 sinks, and the full-rate trunk to them took 0.63 mW of coarse search's
 3.58 mW (``runs/entry_gate_estimate.rst``). The ``axi_clk`` gates stay with
-the front end, whose free-running registers need the trunk there anyway.
+the front end, whose own state and the north port's inputs give their
+enables, so the ``axi_clk`` trunk still runs to the north-east corner at
+full rate (review finding Q6).
 
 The tree builder spans a net's sinks with an H-tree of ``buf_8`` cells,
 which for sinks within 40 um of each other, or for a few registers across
