@@ -181,12 +181,21 @@ proc balance_trees {report update} {
         set first [$load getInst]
       }
     }
-    # The cell goes in the database: remove_buffers stops with GRT-0703 on
-    # routed nets during an incremental global route (trial t4).
+    # On routed nets the cell goes in the database, since remove_buffers
+    # stops with GRT-0703 there during an incremental global route (trial
+    # t4). Before detailed routing remove_buffers keeps the parasitics
+    # estimate consistent, which the database edit does not (EST-0104 in
+    # the first release run). remove_buffers strips every buffer of the
+    # design when its argument is empty or matches nothing, so it only ever
+    # gets one name that exists.
     set master sg13g2_buf_4
     if {$first ne "NULL"} {
       set name [$first getName]
-      remove_tree_cell $first
+      if {[[root_net $later] getWire] ne "NULL"} {
+        remove_tree_cell $first
+      } else {
+        remove_buffers $name
+      }
       puts $handle "removed $name"
     } else {
       lassign [clock_entry $earlier] x y
