@@ -611,8 +611,11 @@ macros stand at the entry, in the lane 0 channel above the pin. Those of the
 sequencer, the register block, the ingress, the twiddle table and lane 1
 stand beside the sequencer's phase counter, at the far end of the one
 full-rate branch that carries the clock to the free-running registers
-(phase counter and ``strobe_q``) and that runs there in any case. Both
-groups are set at placement and held through the tree stage. The full-rate
+(phase counter and ``strobe_q``) and that runs there in any case. The SB
+macro gates stand on the same branch 300 um above the entry, in the middle
+channel that the SB macros' pins face, where their enables from the store
+close (release run r18 missed there by 0.15 ns with the gates at the
+entry). The groups are set at placement and held through the tree stage. The full-rate
 part of ``core_clk`` is then the pin net, one ``buf_2`` for the entry's
 gates, the gates' clock pins and that branch, and each unit's distribution
 runs below its own gate, so it toggles only in the cycles that the unit

@@ -1113,7 +1113,16 @@ proc core_root_gates {} {
 # the sequencer's registers, which missed setup at the entry by up to
 # 0.84 ns (trial t6), and the far end sees the clock about 0.5 ns later.
 proc far_root_gate {inst} {
-  return [regexp {^u_(sequencer|registers|ingress|twiddle|lane1)\.} [$inst getName]]
+  return [regexp {^u_(sequencer|registers|ingress|twiddle|lane1|sb_s|sb_b)\.} [$inst getName]]
+}
+
+# The SB macro gates stand on that branch 300 um above the entry, in the
+# middle channel that the SB macros' pins face, where its first repeater
+# stands. At the entry the SB_S gate's enable, from the store's access
+# registers, missed setup by 0.15 ns on the routed database of the second
+# release run (r18), where the gate saw the clock 0.2 ns after the port.
+proc middle_root_gate {inst} {
+  return [regexp {^u_sb_[sb]\.} [$inst getName]]
 }
 
 # The entry's root gates stand in the lane 0 channel above the core_clk
@@ -1165,11 +1174,13 @@ proc place_root_gates {} {
   lassign [centre $phase] far_x far_y
   set gates [core_root_gates]
   set near [lmap inst $gates {expr {[far_root_gate $inst] ? [continue] : $inst}}]
-  set far [lmap inst $gates {expr {[far_root_gate $inst] ? $inst : [continue]}}]
+  set middle [lmap inst $gates {expr {[middle_root_gate $inst] ? $inst : [continue]}}]
+  set far [lmap inst $gates {expr {[far_root_gate $inst] && ![middle_root_gate $inst] ? $inst : [continue]}}]
   gate_block $near $entry_x $entry_y
+  gate_block $middle $entry_x [expr {$entry_y + round(300 * $dbu / $row_height) * $row_height}]
   gate_block $far $far_x [expr {$far_y + 2 * $row_height}]
-  puts [format "root clock gates: %d set at the core_clk entry (%.1f, %.1f um), %d at the phase counter (%.1f, %.1f um)" \
-    [llength $near] [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}] \
+  puts [format "root clock gates: %d set at the core_clk entry (%.1f, %.1f um), %d 300 um above it, %d at the phase counter (%.1f, %.1f um)" \
+    [llength $near] [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}] [llength $middle] \
     [llength $far] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
   return $gates
 }
