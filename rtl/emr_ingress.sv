@@ -247,13 +247,14 @@ module emr_ingress (
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass. Both delay-line macros share their enable, write
-  // and address nets, so u_delay0 stands for the pair.
+  // and address nets. The two flops below serve the checks alone, read
+  // nothing across a module boundary, and synthesis drops them unread.
   logic delay_read;         // delay-line read at the last edge
   logic delay_read_upper;   // of the upper word, for old_high
 
   always @(posedge clk) begin
-    delay_read       <= u_delay0.enable & ~u_delay0.write;
-    delay_read_upper <= u_delay0.address[0];
+    delay_read       <= delay_enable & ~delay_write;
+    delay_read_upper <= delay_half;
 
     assert ((u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("ingress sample gate open under the closed root gate");
