@@ -1387,3 +1387,48 @@ proc rebuild_full_rate {report} {
   close $handle
   puts [read [open $report]]
 }
+
+# LEAF BUFFERS ACROSS A MACRO ROW
+# The tree builder can leave a leaf buffer on the far side of a macro row
+# from every sink it drives, so that its net detours round the row (release
+# run r18: a buf_8 south of SB_S drove eight register block flops north of
+# it, 276 ps of slew against 150). Such a buffer moves to the centre of its
+# sinks, and the single wire from its parent crosses the row instead. Only
+# the tree builder's own buffers (clkbuf_*) are moved.
+proc pull_leaf_buffers {report} {
+  set block [ord::get_db_block]
+  set rows [macro_rows]
+  set handle [open $report w]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || ![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set sides {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+      dict set sides [row_side $rows $y] 1
+    }
+    if {![llength $sinks] || [dict size $sides] != 1} continue
+    lassign [pin_xy $output] x y
+    set here [row_side $rows $y]
+    set there [lindex [dict keys $sides] 0]
+    if {$here == $there} continue
+    lassign [centre $sinks] cx cy
+    set low [expr {min($here, $there)}]
+    set high [expr {max($here, $there)}]
+    if {![row_blocks $rows $low $high $x] || ![row_blocks $rows $low $high $cx]} continue
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts $handle [format "%-50s moved from (%.0f, %.0f) to (%.0f, %.0f), %d sinks" [$inst getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [llength $sinks]]
+  }
+  puts $handle "leaf buffers moved to their sinks' side of a macro row: $moved"
+  close $handle
+  puts [read [open $report]]
+}

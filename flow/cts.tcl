@@ -109,6 +109,7 @@ clock_tree_synthesis \
   -no_insertion_delay
 set_propagated_clock [all_clocks]
 rebuild_full_rate $reports/cts_full_rate.txt
+pull_leaf_buffers $reports/cts_leaf_sides.txt
 set ::clock_tree_built 1
 read_constraints flow
 buffer_gate_outputs $reports/cts_gate_buffers.txt
