@@ -34,7 +34,8 @@ Pin map
 -------
 
 Coordinates are pin centres in um from the block's origin, taken from the
-abstract written from run r5's database. Every signal pin is 0.20 um wide
+abstract written from run r5's database, and for the south edge from the
+release 1.1 floorplan (the same in every run since r17). Every signal pin is 0.20 um wide
 and reaches 0.72 um into the block from its edge. The floorplan spreads the
 pins of an edge over one range, so the buses of an edge interleave. The
 abstract gives the place of every bit.
@@ -70,12 +71,17 @@ abstract gives the place of every bit.
      - Metal2
      - x 1704.00 to 1967.04
    * - south (y = 0)
-     - ``scan_out[7:0]``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
-       ``axi_rst_n``, ``core_clk`` (x 1715.52), ``axi_clk`` (x 1716.48),
-       ``scan_in[7:0]``
-     - 22
+     - ``core_clk`` (x 992.64), ``core_rst_n`` (x 993.60), below the gap
+       between the south macros RE0 and IM0
+     - 2
      - Metal2
-     - x 1704.00 to 1724.16
+     - x 992.64 to 993.60
+   * - south (y = 0)
+     - ``axi_rst_n``, ``scan_mode``, ``scan_out[7:0]``, ``scan_en``,
+       ``axi_clk`` (x 1714.56), ``scan_in[7:0]``
+     - 20
+     - Metal2
+     - x 1704.00 to 1722.24
    * - supplies
      - ``VDD`` (27 shapes), ``VSS`` (28 shapes)
      - 55
@@ -84,8 +90,10 @@ abstract gives the place of every bit.
 
 The ``fe_`` pins are in the middle channel between the delay-line macros, so
 the sample bus reaches the ingress without crossing a macro. The ``s_axi_``
-pins are above the register block in the north-east corner, and the clock,
-reset and scan pins at the south-east corner.
+pins are above the register block in the north-east corner. ``core_clk``
+and ``core_rst_n`` sit in the middle of the south edge, where the
+``core_clk`` root gates stand at the clock entry (release 1.1), and
+``axi_clk``, ``axi_rst_n`` and the scan pins at the south-east corner.
 
 Supplies and IR drop
 --------------------
@@ -125,7 +133,8 @@ Clocks
   divided by two at the top (13.888 ns), edge-aligned with every other
   ``core_clk`` edge, on its own pin.
 * The skew between the two clock pins must stay within 0.1 ns at the block
-  edge at every corner. The block's SDC adds this 0.1 ns to the setup and
+  edge at every corner. Since release 1.1 the pins stand 722 um apart on
+  the south edge, so the top's tree must reach both within that bound. The block's SDC adds this 0.1 ns to the setup and
   hold uncertainty of every path between the two clocks, so the crossings
   are signed off with it. A larger skew breaks hold on those paths (Design
   review, case S6).

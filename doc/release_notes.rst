@@ -1,12 +1,60 @@
-emr_demod release 1.0
-======================
+emr_demod release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``emr_demod`` stands at commit ``RELCOMMIT``, with the RTL and
+flow of ``dcfcb42``. It brings coarse search within the specification's 15%
+of fine-scan standard-cell power by a short full-rate clock. The function,
+the bench, the latency and every other target are those of 1.0, and 1.0
+stays buildable from its commit ``ea4eac7``.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``core_clk`` and ``core_rst_n`` moved from the south-east corner to the
+  middle of the south edge, below the gap between RE0 and IM0. The pin map
+  in the integration notes follows.
+* The ``core_clk`` root gates stand at the clock entry, set at placement
+  and held through the tree stage: those of lane 0, the readout, the
+  spectrum store and the records at the entry, the SB macro gates 300 um
+  above it, and those of the sequencer, register block, ingress, twiddle
+  table and lane 1 beside the phase counter, at the far end of the one
+  full-rate branch that feeds the free-running registers. The long
+  distribution to each unit runs below its gate.
+* The full-rate nets (the entry's fan-out, the free-running branch and the
+  whole ``axi_clk`` tree) are rebuilt by hand after the tree is built, from
+  ``buf_2`` and ``buf_4`` cells, and ``axi_clk`` is balanced at its port by
+  delay cells.
+* RTL: each SB macro's clock comes from a gate of its own, open for every
+  access and the edge after each read; ``context_deferred`` and
+  ``readout_bank`` hang below a gate; the AXI front end's handshake
+  registers hang below a gate that is open outside its idle state and when
+  a request arrives. 92 covering assertions check in every bench run that
+  no register or SRAM is enabled under a closed gate, and ``make
+  selftest-covering`` plants a fault against each.
+* The tree stage reports each root gate's enable slack and writes a netlist
+  with placement parasitics for ``make power-cts``; finish reports the
+  enable slacks again.
+* A tree-builder buffer left across a macro row from all its sinks moves to
+  their side.
+
+Why: in 1.0 the full-rate trunk to 19 root gates spread over the die took
+0.63 mW of coarse search's 3.58 mW, and three attempts that kept the tree's
+structure reached 17.5% at best (``runs/r14_closure.rst``).
+
+RELEASEBODY
+
+Release 1.0
+-----------
 
 Release 1.0 of ``emr_demod`` stands at commit ``ea4eac7``: the RTL of commit
 ``1a9ee61`` and the flow of commit ``9b912d3``. Later commits change only
 documents and records.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 r16 is ``make signoff`` in an empty build folder of a clean clone at
 ``ea4eac7``. It built the block from the committed files alone (synthesis to
@@ -36,7 +84,7 @@ recorded figures in ``runs/signoff.csv`` (written by ``signoff run
 --record`` on r14's database, which r16 reproduced).
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 * RTL (``rtl/``) of the demodulator at 8 bins per channel, frozen at
   ``08bbbe5`` and changed since for review findings S7 and S8
@@ -55,7 +103,7 @@ What 1.0 contains
   TopMetal2 rule, port budgets, scan, power table, views), and these notes.
 
 What the release rests on
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====  ==========================================================  =========================
 run    what it gave                                                record
@@ -70,7 +118,7 @@ r16    the release run                                             ``runs/r14_cl
 =====  ==========================================================  =========================
 
 What is open
-------------
+~~~~~~~~~~~~
 
 * Coarse-search power: 17.5% of fine-scan standard-cell power against the
   specification's 15% (hover search 29.2% against 40%, met). Three

@@ -1,8 +1,9 @@
 r17: a short full-rate clock (release 1.1)
 ==========================================
 
-r17 is ``make signoff`` in an empty build folder of a clean clone at commit
-``187cd91``, the release run of 1.1. Before it, trials t1 to t11 took the
+Release 1.1 rests on runs of ``make signoff`` in an empty build folder of
+a clean clone: r17 at ``187cd91``, r18 at ``f4c4b86``, r19 at ``dcfcb42``
+and r20 at ``e1328d0``. Before them, trials t1 to t11 took the
 structure of ``runs/entry_gate_estimate.rst`` to the tree stage and
 measured it there, on placement estimates, with ``make power-cts``. The
 trials ran in build folders of their own: t1 to t6 and t8 to t11 on the RTL
@@ -80,7 +81,57 @@ trial (r16: 20.45 mW final).
 
 t11 met 15% at the tree stage by 0.02%. The last change before r17 moved
 the AXI front end's eleven free-running handshake registers below a gate
-(about 0.03 mW at full rate, commit ``187cd91``; review finding Q5).
+(about 0.03 mW at full rate, commit ``187cd91``; review findings Q5 to
+Q7). At the tree stage r17 then measured 14.8% (full-rate clock
+0.432 mW, fine scan 19.76 mW of cells, coarse search 2.92 mW).
+
+The release runs
+----------------
+
+* r17 stopped at the global-route stage. ``balance_trees`` removed three
+  ``axi_clk`` balance cells in the database, and ``repair_design`` then
+  failed::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+  Before detailed routing the cells now go by ``remove_buffers``, which
+  keeps the estimate consistent (``f4c4b86``).
+* r18 ran to the end of ``signoff run``, which failed on four checks:
+  ``slack`` (one endpoint, the SB_S macro gate's enable at the entry),
+  ``clocks`` (clock-pin slew), ``rtl`` and ``record``::
+
+      fail setup/func/slow_1p08V_125C: -0.14538 ns (at least 0), u_store.front_read$_DFF_PN0_/Q to u_sb_s.u_macro_gate.u_gate/GATE; 1 of 11528 endpoints miss, by 0.1454 ns in all
+      fail slew/func/typ_1p20V_25C: 276.48 ps (at most 150), u_registers.sb_half$_DFF_PN0_/CLK; 8 of 5369 pins over
+      rtl/emr_ingress.sv:255:25: error: hierarchical reference across preserved module boundary
+
+  The SB macro gates now hang on the free-running branch 300 um above the
+  entry, in the middle channel that their macros' pins face (``18da359``).
+  The eight slow clock pins sat north of SB_S behind a ``buf_8`` that the
+  tree builder had left south of it; such leaf buffers now move to their
+  sinks' side of the row (``dcfcb42``). The two flops that only the
+  ingress's covering checks use read the delay-line control registers
+  instead of the macro wrapper's ports (``e1cafaa``). ``record`` compares
+  with 1.0's figures and fails until ``runs/signoff.csv`` is written again.
+  Every other check passed, DRC and LVS included. r18's own checks were
+  not run: a restored source file in its clone made ``make`` rebuild the
+  flow, and the run was stopped. The power ratios, run by hand on its final
+  netlist, gave 14.8%.
+* r19 passed every check of ``signoff run`` but ``clocks`` and ``record``,
+  and every own check, the power ratios included (coarse/fine 14.9%,
+  hover/fine 26.9%, full-rate clock 0.442 mW of coarse search's 2.940)::
+
+      fail slew/func/typ_1p20V_25C: 225.57 ps (at most 150), u_lane0.partial_low_re[2]$_DFF_PN0_/CLK; 6 of 5369 pins over
+      core_clk  slow       5276    2.532    2.829    3.331    0.799
+
+  The six pins hung on one net 1.6 mm wide: lane 0's product registers
+  beside both ends of the south macro row. The tree stage split such nets
+  by location after the branches were balanced, which left them 0.2 ns
+  late, and the skew trim after routing removed the split buffers to bring
+  them back, joining the net again. The split now comes before the balance,
+  and the trim joins two nets only where their sinks lie within 150 um; else
+  the leaf's driver takes its clock one net higher (``e1328d0``). The
+  ``core_clk`` skew of 0.799 ns leaves 1 ps to the target, so r20 may move
+  it either way.
 
 What was not checked
 --------------------

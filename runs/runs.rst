@@ -461,3 +461,33 @@ included). A record of each run that decided something is beside this table.
      - --
      - --
      - ``r17_short_clock.rst``
+   * - r17
+     - 187cd91, ``make signoff`` in an empty build folder of a clean clone
+     - stopped at the global-route stage: EST-0104 in repair_design after balance_trees removed cells in the database; tree stage: coarse/fine 14.8% on placement estimates
+     - -0.222 (tree stage)
+     - -0.23
+     - -0.012 (fast, tree stage)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - r18
+     - f4c4b86, ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run``: fails on slack (SB_S macro gate enable), clocks (clock-pin slew 276 ps), rtl (hierarchical reference in the ingress's check flops) and record; own checks not run (the clone's sources were touched and make rebuilt the flow; stopped); coarse/fine 14.8% on its final netlist
+     - -0.145 (sign-off), -0.145 (flow)
+     - -0.15
+     - +0.084 (fast)
+     - 0
+     - 0 (kit deck)
+     - --
+     - ``r17_short_clock.rst``
+   * - r19
+     - dcfcb42, ``make signoff`` in an empty build folder of a clean clone
+     - full ``signoff run``: fails on clocks (clock-pin slew 226 ps on 6 lane 0 pins) and record; every own check passes: coarse/fine 14.9%, hover/fine 26.9%, core_clk skew 0.799 ns
+     - +0.026 (sign-off), +0.026 (flow)
+     - 0.0
+     - +0.084 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,855 / 709,000
+     - ``r17_short_clock.rst``
