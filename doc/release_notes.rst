@@ -4,8 +4,8 @@ emr_demod release notes
 Release 1.1
 -----------
 
-Release 1.1 of ``emr_demod`` stands at commit ``RELCOMMIT``, with the RTL and
-flow of ``dcfcb42``. It brings coarse search within the specification's 15%
+Release 1.1 of ``emr_demod`` is built from the RTL and flow of commit
+``e1328d0``. It brings coarse search within the specification's 15%
 of fine-scan standard-cell power by a short full-rate clock. The function,
 the bench, the latency and every other target are those of 1.0, and 1.0
 stays buildable from its commit ``ea4eac7``.
@@ -44,7 +44,14 @@ Why: in 1.0 the full-rate trunk to 19 root gates spread over the die took
 0.63 mW of coarse search's 3.58 mW, and three attempts that kept the tree's
 structure reached 17.5% at best (``runs/r14_closure.rst``).
 
-RELEASEBODY
+The release run
+~~~~~~~~~~~~~~~
+
+The release run r20 is ``make signoff`` in an empty build folder of a clean
+clone at ``e1328d0``; its outcome is in the README and in
+``runs/r17_short_clock.rst``. Its forerunner r19 (``dcfcb42``) passed every
+check of ``signoff run`` but the clock-pin slew on six lane 0 pins and the
+record of 1.0's figures, and every own check, with coarse/fine at 14.9%.
 
 Release 1.0
 -----------
