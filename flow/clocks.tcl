@@ -172,6 +172,7 @@ proc balance_trees {report update} {
     $core_mean $core_count $axi_mean $axi_count]
   set steps 0
   set stage_delay 0.1
+  set direction {}
   while {abs($core_mean - $axi_mean) > $stage_delay / 2 && $steps < 24} {
     set later [expr {$core_mean > $axi_mean ? "core_clk" : "axi_clk"}]
     set earlier [expr {$later eq "core_clk" ? "axi_clk" : "core_clk"}]
@@ -181,6 +182,13 @@ proc balance_trees {report update} {
         set first [$load getInst]
       }
     }
+    # A call only removes or only adds: at the global-route stage a cell
+    # added after removals left the parasitics estimate inconsistent
+    # (EST-0104 in repair_design, release run r20), and the overshoot that
+    # turns the direction is under one step.
+    set action [expr {$first ne "NULL" ? "remove" : "add"}]
+    if {$direction ne {} && $action ne $direction} break
+    set direction $action
     # On routed nets the cell goes in the database, since remove_buffers
     # stops with GRT-0703 there during an incremental global route (trial
     # t4). Before detailed routing remove_buffers keeps the parasitics
