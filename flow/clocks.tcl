@@ -847,12 +847,7 @@ proc split_gate_sides {report {minimum 4}} {
 # - late: a balance cell above it (branch_delay_*) goes, where every register
 #   below that cell stays within the band; then the leaf net's registers move
 #   up to the net above, where that net then drives at most 8 pins and the
-#   leaf's driver is a tree buffer (never a gate or an SRAM tap). Either
-#   move joins two nets, and only where their sinks then lie within 150 um:
-#   the second release run of 1.1 (r19) joined lane 0's product registers
-#   from both ends of the south macro row on one net, 1.6 mm wide, with
-#   226 ps of clock slew against 150. Where the join would be wider, the
-#   leaf's driver takes its clock one net higher instead.
+#   leaf's driver is a tree buffer (never a gate or an SRAM tap).
 # - early: buf_2 steps at the leaf net's driver, about 0.12 ns each, at most
 #   three, where no register of the net then passes the upper edge.
 # The arrivals are kept by bookkeeping (the delay of each cell removed or
@@ -932,28 +927,7 @@ proc sink_count {net} {
   return $count
 }
 
-# The widest side of the box round the sinks of two nets that a removed
-# cell would join, its own input aside.
-proc merged_span {above below cell} {
-  set xs {}
-  set ys {}
-  foreach net [list $above $below] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $cell} continue
-      lassign [pin_xy $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} {
-    return 0
-  }
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
 proc trim_branch_skew {report {half 0.35}} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set block [ord::get_db_block]
   set handle [open $report w]
   set arrivals {}
@@ -1002,8 +976,7 @@ proc trim_branch_skew {report {half 0.35}} {
       set input [$cell findITerm [expr {[$cell findITerm A] ne "NULL" ? "A" : "CLK"}]]
       if {$input eq "NULL"} break
       set above [$input getNet]
-      if {[string match {branch_delay_*} [$cell getName]] && [sink_count $above] - 1 + [sink_count $net] <= 8
-          && [merged_span $above $net $cell] <= 150 * $dbu} {
+      if {[string match {branch_delay_*} [$cell getName]] && [sink_count $above] - 1 + [sink_count $net] <= 8} {
         set delay [cell_delay $cell]
         set below [registers_below $cell $arrivals]
         set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
@@ -1031,39 +1004,7 @@ proc trim_branch_skew {report {half 0.35}} {
       set cell [$driver getInst]
       if {![string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sram_tap_*} [$cell getName]]} break
       set above [[$cell findITerm A] getNet]
-      if {[llength [$above getBTerms]]} break
-      if {[sink_count $above] - 1 + [sink_count $net] > 8 || [merged_span $above $net $cell] > 150 * $dbu} {
-        # The leaf's driver keeps its registers and takes its clock one net
-        # higher instead, past the buffer that drives the net above, so
-        # that no net grows wide (r19: lane 0's product registers from both
-        # ends of the south macro row, joined on one net of 1.6 mm).
-        set upper_driver [driver_of $above]
-        if {$upper_driver eq "NULL"} break
-        set upper_cell [$upper_driver getInst]
-        if {![string match {sg13g2_buf_*} [[$upper_cell getMaster] getName]] \
-            || [string match {sram_tap_*} [$upper_cell getName]]} break
-        set upper [[$upper_cell findITerm A] getNet]
-        if {[llength [$upper getBTerms]] || [sink_count $upper] + 1 > 8} break
-        set delay [cell_delay $upper_cell]
-        set below [registers_below $cell $arrivals]
-        set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
-        if {$earliest - $delay < $low} break
-        foreach wired [list $above $upper] {
-          if {[$wired getWire] ne "NULL"} {
-            odb::dbWire_destroy [$wired getWire]
-          }
-        }
-        [$cell findITerm A] disconnect
-        [$cell findITerm A] connect $upper
-        foreach pin $below {
-          dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
-        }
-        set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
-        puts $handle [format "late  %-56s lifted %s past %s (%.3f ns, %d registers)" [lindex $entry 0] \
-          [$cell getName] [$upper_cell getName] $delay [llength $below]]
-        incr moved
-        continue
-      }
+      if {[llength [$above getBTerms]] || [sink_count $above] - 1 + [sink_count $net] > 8} break
       set delay [cell_delay $cell]
       set below [registers_below $cell $arrivals]
       set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]

@@ -113,13 +113,6 @@ pull_leaf_buffers $reports/cts_leaf_sides.txt
 set ::clock_tree_built 1
 read_constraints flow
 buffer_gate_outputs $reports/cts_gate_buffers.txt
-
-# Nets over the fanout limit or wider than 150 um are split before the
-# branches are balanced, so that the balance counts the split's buffers. Split
-# after it, as before, they left far-flung registers 0.2 ns late, which the
-# skew trim after routing then joined onto nets of up to 1.6 mm (r19).
-file delete $reports/cts_clock_split.txt
-split_clock_fanout $reports/cts_clock_split.txt
 balance_gate_branches $reports/cts_branches.txt
 estimate_parasitics -placement
 
@@ -275,6 +268,7 @@ close $handle
 puts [read [open $reports/cts_sram_taps.txt]]
 
 # FANOUT
+file delete $reports/cts_clock_split.txt
 split_clock_fanout $reports/cts_clock_split.txt
 estimate_parasitics -placement
 
