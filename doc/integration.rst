@@ -150,8 +150,10 @@ clock             slow, min to max      slow, mean   fast, min to max      fast,
 ``axi_clk``       3.11 to 3.27 ns       3.18 ns      1.30 to 1.38 ns       1.32 ns
 ================  ====================  ===========  ====================  ===========
 
-The figures are for rising edges at the register clock pins on r16's
-database, the range from ``scripts/clock_report.tcl`` and the mean from
+These are release 1.0's figures; release 1.1 is not released, and its
+best run r19 has the ``core_clk`` registers at 2.53 to 3.33 ns (slow) and
+the ``axi_clk`` registers at 2.46 to 2.85 ns. The figures are for rising
+edges at the register clock pins on r16's database, the range from ``scripts/clock_report.tcl`` and the mean from
 sign-off's port-budget reference. The SRAM clock pins lead their read data
 registers by 0.60 to 0.73 ns at the slow corner.
 
@@ -384,7 +386,9 @@ coarse search  4.34    0.76    2.39          1.18         0.010      17.5% (at m
 =============  ======  ======  ============  ===========  =========  ===========================
 
 Sign-off's own power check reads 55.0 mW for fine scan on the same database
-(run r16). Coarse search misses its bound after three attempts: 1.07 of its
+(run r16). These are release 1.0's figures; on r19, the best run of the
+unreleased 1.1, coarse search takes 14.9% and hover search 26.9% of fine
+scan's 19.79 mW of standard-cell power. Coarse search misses its bound after three attempts: 1.07 of its
 3.58 mW of standard-cell power is the full-rate clock, 0.63 mW of it the
 trunk from the clock entry to the root gates, and 0.87 mW the gated buffers
 below the clock gates (``runs/r14_closure.rst``).

@@ -1,14 +1,18 @@
 emr_demod release notes
 =======================
 
-Release 1.1
------------
+Release 1.1 (not released)
+--------------------------
 
-Release 1.1 of ``emr_demod`` is built from the RTL and flow of commit
-``e1328d0``. It brings coarse search within the specification's 15%
-of fine-scan standard-cell power by a short full-rate clock. The function,
-the bench, the latency and every other target are those of 1.0, and 1.0
-stays buildable from its commit ``ea4eac7``.
+The 1.1 work brings coarse search within the specification's 15% of
+fine-scan standard-cell power by a short full-rate clock. Its best run,
+r19 (``make signoff`` in an empty build folder of a clean clone at
+``dcfcb42``), passed every check of ``signoff run`` but the clock-pin slew
+(226 ps against 150 ps on six lane 0 pins) and the record of 1.0's figures,
+and every project check, with coarse/fine at 14.9% and hover/fine at 26.9%.
+The slew stands open in ``signoff/pending``, so 1.1 is not released and 1.0
+stays the signed-off release. The function, the bench and the latency are
+those of 1.0.
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -16,13 +20,13 @@ What changed from 1.0
 * ``core_clk`` and ``core_rst_n`` moved from the south-east corner to the
   middle of the south edge, below the gap between RE0 and IM0. The pin map
   in the integration notes follows.
-* The ``core_clk`` root gates stand at the clock entry, set at placement
-  and held through the tree stage: those of lane 0, the readout, the
-  spectrum store and the records at the entry, the SB macro gates 300 um
-  above it, and those of the sequencer, register block, ingress, twiddle
-  table and lane 1 beside the phase counter, at the far end of the one
-  full-rate branch that feeds the free-running registers. The long
-  distribution to each unit runs below its gate.
+* The ``core_clk`` root gates are set at placement and held through the
+  tree stage: those of lane 0, the readout, the spectrum store and the
+  records at the clock entry, the SB macro gates 300 um above it, and those
+  of the sequencer, register block, ingress, twiddle table and lane 1
+  beside the phase counter, at the far end of the one full-rate branch that
+  feeds the free-running registers. Each unit's distribution runs below its
+  gate.
 * The full-rate nets (the entry's fan-out, the free-running branch and the
   whole ``axi_clk`` tree) are rebuilt by hand after the tree is built, from
   ``buf_2`` and ``buf_4`` cells, and ``axi_clk`` is balanced at its port by
@@ -36,22 +40,37 @@ What changed from 1.0
   selftest-covering`` plants a fault against each.
 * The tree stage reports each root gate's enable slack and writes a netlist
   with placement parasitics for ``make power-cts``; finish reports the
-  enable slacks again.
-* A tree-builder buffer left across a macro row from all its sinks moves to
-  their side.
+  enable slacks again. A tree-builder buffer left across a macro row from
+  all its sinks moves to their side.
 
 Why: in 1.0 the full-rate trunk to 19 root gates spread over the die took
 0.63 mW of coarse search's 3.58 mW, and three attempts that kept the tree's
-structure reached 17.5% at best (``runs/r14_closure.rst``).
+structure reached 17.5% at best (``runs/r14_closure.rst``). In r19 the
+full-rate clock takes 0.442 mW.
 
-The release run
-~~~~~~~~~~~~~~~
+Runs
+~~~~
 
-The release run r20 is ``make signoff`` in an empty build folder of a clean
-clone at ``e1328d0``; its outcome is in the README and in
-``runs/r17_short_clock.rst``. Its forerunner r19 (``dcfcb42``) passed every
-check of ``signoff run`` but the clock-pin slew on six lane 0 pins and the
-record of 1.0's figures, and every own check, with coarse/fine at 14.9%.
+=====  ==========================================================  ==============================
+run    what it gave                                                record
+=====  ==========================================================  ==============================
+t1-11  tree-stage trials: 15.8% to 14.98% on placement estimates   ``runs/r17_short_clock.rst``
+r17    stopped at global route (EST-0104); tree stage 14.8%        ``runs/r17_short_clock.rst``
+r18    one setup miss (SB_S gate enable), clock slew, RTL read     ``runs/r17_short_clock.rst``
+r19    every check but the clock-pin slew and the record;          ``runs/r17_short_clock.rst``
+       coarse/fine 14.9%; ``--record`` wrote ``runs/signoff.csv``
+r20    stopped at global route (EST-0104)                          ``runs/r17_short_clock.rst``
+r21    slew met, ``core_clk`` skew 1.018 ns and capacitance missed ``runs/r17_short_clock.rst``
+=====  ==========================================================  ==============================
+
+What is open
+~~~~~~~~~~~~
+
+* The clock-pin slew of r19 and a release run that ends SIGNOFF PASS, with
+  ``signoff run --release`` and the views and integration figures from it.
+* Two surviving mutants over all modules and four in control logic
+  (``doc/design_review.rst``), and the bank gate's deferred-context term,
+  which no bench run exercises (review finding Q2).
 
 Release 1.0
 -----------

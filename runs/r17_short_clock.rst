@@ -2,8 +2,8 @@ r17: a short full-rate clock (release 1.1)
 ==========================================
 
 Release 1.1 rests on runs of ``make signoff`` in an empty build folder of
-a clean clone: r17 at ``187cd91``, r18 at ``f4c4b86``, r19 at ``dcfcb42``
-and r20 at ``e1328d0``. Before them, trials t1 to t11 took the
+a clean clone: r17 at ``187cd91``, r18 at ``f4c4b86``, r19 at ``dcfcb42``,
+r20 at ``e1328d0`` and r21 at ``8f38aa6``, the release run. Before them, trials t1 to t11 took the
 structure of ``runs/entry_gate_estimate.rst`` to the tree stage and
 measured it there, on placement estimates, with ``make power-cts``. The
 trials ran in build folders of their own: t1 to t6 and t8 to t11 on the RTL
@@ -132,6 +132,55 @@ The release runs
   the leaf's driver takes its clock one net higher (``e1328d0``). The
   ``core_clk`` skew of 0.799 ns leaves 1 ps to the target, so r20 may move
   it either way.
+* r20 stopped at the global-route stage with EST-0104 again: its
+  ``balance_trees`` call removed two ``axi_clk`` balance cells, overshot, and
+  added three. r18 and r19, whose calls only removed, had passed. A call now
+  keeps to one direction (``8f38aa6``). At the tree stage r20 measured
+  14.8% (``make power-cts``).
+* r21 (``8f38aa6``) passed the clock-pin slew and setup (+0.141 ns in the
+  flow's final report), but the skew trim could no longer bring the late
+  registers back without joining wide nets, and the ``core_clk`` skew rose
+  far over its target; three signal pins also exceeded Liberty's 300 fF::
+
+      core_clk  slow       5276    2.531    2.893    3.549    1.018
+      fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place11945/X 322.4 fF (at most 300), place11209/X 306.1 fF (at most 300)
+
+  The change of ``e1328d0`` was taken back (``db71f4f``), so the flow is
+  again r19's, with ``balance_trees`` kept to one direction a call, which
+  r19's four calls already were.
+
+Outcome
+-------
+
+r19 stays the best run of 1.1: every project check passes, coarse search
+at 14.9% of fine scan, and ``signoff run`` fails only on the clock-pin
+slew, which stands in ``signoff/pending``, and on the record of 1.0's
+figures. ``signoff run --record`` on r19's database wrote
+``runs/signoff.csv``. Release 1.1 is not released; no run of 1.1 has yet
+ended SIGNOFF PASS.
+
+==========================================  ============  ============  ============
+figure                                      r16 (1.0)     r19           r21
+==========================================  ============  ============  ============
+coarse / fine standard cells (own)          17.5%         14.9%         --
+hover / fine (own)                          29.2%         26.9%         --
+full-rate clock in coarse search            1.066 mW      0.442 mW      --
+fine scan, standard cells                   20.45 mW      19.79 mW      --
+setup, slow corner (sign-off)               +0.054 ns     +0.026 ns     +0.141 (flow)
+hold, fast corner (sign-off)                +0.069 ns     +0.085 ns     +0.061 (flow)
+clock-pin slew, typical (sign-off)          72 ps         226 ps        met
+core_clk / axi_clk skew (own)               0.691/0.160   0.799/0.393   1.018/0.416
+port skew core_clk / axi_clk (sign-off)     0.265/0.082   0.296/0.306   --
+hold cells on SRAM inputs (own)             218           206           --
+placed cells                                40,540        40,855        --
+power, fine-scan workload (sign-off)        55.0 mW       54.1 mW       --
+IR drop, worst rail                         0.122%        0.087%        --
+==========================================  ============  ============  ============
+
+What was not checked: ``signoff run --release`` on any 1.1 build; the
+self-tests of scan shift, the four-state check and the power scripts on a
+1.1 build; r21's own checks (its run was cut short by the end of the
+session's time).
 
 What was not checked
 --------------------

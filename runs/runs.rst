@@ -491,3 +491,23 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,855 / 709,000
      - ``r17_short_clock.rst``
+   * - r20
+     - e1328d0, ``make signoff`` in an empty build folder of a clean clone
+     - stopped at the global-route stage: EST-0104 in repair_design after balance_trees removed and then added cells; tree stage: coarse/fine 14.8% on placement estimates
+     - -0.083 (tree stage)
+     - -0.11
+     - -0.008 (fast, tree stage)
+     - --
+     - --
+     - --
+     - ``r17_short_clock.rst``
+   * - r21
+     - 8f38aa6, ``make signoff`` in an empty build folder of a clean clone
+     - ``signoff run``: clock-pin slew met, electrical fails (3 pins over 300 fF); own clock report run by hand: core_clk skew 1.018 ns (target 0.80); change taken back
+     - +0.141 (flow)
+     - 0.0
+     - +0.061 (fast, flow)
+     - 0
+     - --
+     - --
+     - ``r17_short_clock.rst``
