@@ -28,7 +28,9 @@ call, which all of r19's calls were). In r19 every check of `signoff run`
 passed but two: the clock-pin slew at the typical corner, 226 ps against
 150 ps on six lane 0 clock pins, and the record, which compared with 1.0's
 figures until `runs/signoff.csv` was written from r19 by `signoff run
---record`. Every project check passed on r19, coarse/fine at 14.9% and the
+--record` (that run: 27 passed, failed only `clocks`; with the slew row
+now in `signoff/pending`, `signoff run --only clocks` on r19's database
+reads OPEN). Every project check passed on r19, coarse/fine at 14.9% and the
 `core_clk` skew at 0.799 ns included. A fix for the slew (r20, r21) passed
 it but left the `core_clk` skew at 1.018 ns and three capacitance misses,
 and was taken back; the slew stands in `signoff/pending`. `signoff run
