@@ -162,8 +162,8 @@ ended SIGNOFF PASS.
 ==========================================  ============  ============  ============
 figure                                      r16 (1.0)     r19           r21
 ==========================================  ============  ============  ============
-coarse / fine standard cells (own)          17.5%         14.9%         --
-hover / fine (own)                          29.2%         26.9%         --
+coarse / fine standard cells (own)          17.5%         14.9%         14.8%
+hover / fine (own)                          29.2%         26.9%         26.9%
 full-rate clock in coarse search            1.066 mW      0.442 mW      --
 fine scan, standard cells                   20.45 mW      19.79 mW      --
 setup, slow corner (sign-off)               +0.054 ns     +0.026 ns     +0.141 (flow)
@@ -177,10 +177,13 @@ power, fine-scan workload (sign-off)        55.0 mW       54.1 mW       --
 IR drop, worst rail                         0.122%        0.087%        --
 ==========================================  ============  ============  ============
 
-What was not checked: ``signoff run --release`` on any 1.1 build; the
+r21's own checks: the clock report failed (``core_clk`` skew 1.018 ns, and
+the SB_S macro's clock lead 0.287 ns against 0.3 to 0.8 ns), every other
+passed, coarse/fine 14.8% and hover/fine 26.9% included.
+
+What was not checked: ``signoff run --release`` on any 1.1 build, and the
 self-tests of scan shift, the four-state check and the power scripts on a
-1.1 build; r21's own checks (its run was cut short by the end of the
-session's time).
+1.1 build.
 
 What was not checked
 --------------------

@@ -503,7 +503,7 @@ included). A record of each run that decided something is beside this table.
      - ``r17_short_clock.rst``
    * - r21
      - 8f38aa6, ``make signoff`` in an empty build folder of a clean clone
-     - ``signoff run``: clock-pin slew met, electrical fails (3 pins over 300 fF); own clock report run by hand: core_clk skew 1.018 ns (target 0.80); change taken back
+     - ``signoff run``: clock-pin slew met, fails on electrical (3 pins over 300 fF) and record; own checks fail on the clock report (core_clk skew 1.018 ns, SB_S lead 0.287 ns), coarse/fine 14.8%; change taken back
      - +0.141 (flow)
      - 0.0
      - +0.061 (fast, flow)
