@@ -310,9 +310,16 @@ are those of ``runs/r17_short_clock.rst``; r19 is the best run of 1.1.
        readout runs, so the bank gate's phase 63 term is never exercised;
        with it removed all twelve runs still pass.
      - minor
-     - None in the design. The bench is locked, so the case is listed as a
-       gap of the bench, as it was for ``context_load`` in 1.0.
-     - not covered (listed in the README)
+     - None in the design. The bench is locked, so the case is covered by a
+       formal proof instead: both covering assertions of the sequencer hold
+       by k-induction over every input sequence (``make prove-covering``).
+       With the phase 63 term deleted from a copy, the proof no longer
+       passes and a search from reset ends on the bank gate's assertion at
+       step 8,321, a window aborted in its first period while the previous
+       readout runs (``make prove-covering-selftest``).
+     - ``make prove-covering`` in CI; its self-test in ``make
+       project-selftests``. The bench itself still leaves the term
+       unexercised.
    * - Q3
      - The records counted 22 ``core_clk`` root gates where there are 20
        (the SB data gates now hang below the macro gates), and the tree
