@@ -847,7 +847,11 @@ proc split_gate_sides {report {minimum 4}} {
 # - late: a balance cell above it (branch_delay_*) goes, where every register
 #   below that cell stays within the band; then the leaf net's registers move
 #   up to the net above, where that net then drives at most 8 pins and the
-#   leaf's driver is a tree buffer (never a gate or an SRAM tap).
+#   leaf's driver is a tree buffer (never a gate or an SRAM tap). Where the
+#   joined net would span more than 250 um, the leaf's driver is fed from
+#   the net above its parent instead, so its loads keep their short net
+#   (run r19: lane 0's product registers at both corners of the south row
+#   joined on one net 1.6 mm wide, 226 ps of clock slew).
 # - early: buf_2 steps at the leaf net's driver, about 0.12 ns each, at most
 #   three, where no register of the net then passes the upper edge.
 # The arrivals are kept by bookkeeping (the delay of each cell removed or
@@ -927,6 +931,25 @@ proc sink_count {net} {
   return $count
 }
 
+# Width of the net that a leaf's loads would join: the larger side of the
+# box round its driver and the sinks of both nets.
+proc joined_span {above net} {
+  set xs {}
+  set ys {}
+  set driver [[driver_of $net] getInst]
+  foreach iterm [concat [$above getITerms] [$net getITerms]] {
+    if {[$iterm getInst] eq $driver} continue
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 proc trim_branch_skew {report {half 0.35}} {
   set block [ord::get_db_block]
   set handle [open $report w]
@@ -955,7 +978,9 @@ proc trim_branch_skew {report {half 0.35}} {
   }
   set removed 0
   set moved 0
+  set hopped 0
   set steps 0
+  set wide [expr {250 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
   # Late leaf nets, latest first.
   set order [lsort -real -decreasing -index 1 [lmap {name pins} $leaves \
@@ -1009,6 +1034,38 @@ proc trim_branch_skew {report {half 0.35}} {
       set below [registers_below $cell $arrivals]
       set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
       if {$earliest - $delay < $low} break
+      if {[joined_span $above $net] > $wide} {
+        set parent [driver_of $above]
+        if {$parent eq "NULL"} break
+        set parent [$parent getInst]
+        if {![string match {sg13g2_buf_*} [[$parent getMaster] getName]] || [string match {sram_tap_*} [$parent getName]]} break
+        set grand [[$parent findITerm A] getNet]
+        if {[llength [$grand getBTerms]] || [sink_count $grand] + 1 > 8} break
+        set delay [cell_delay $parent]
+        if {$earliest - $delay < $low} break
+        foreach wired [list $above $grand] {
+          if {[$wired getWire] ne "NULL"} {
+            odb::dbWire_destroy [$wired getWire]
+          }
+        }
+        [$cell findITerm A] disconnect
+        [$cell findITerm A] connect $grand
+        set name [$cell getName]
+        set past [$parent getName]
+        if {![sink_count $above]} {
+          [$parent findITerm A] disconnect
+          [$parent findITerm X] disconnect
+          odb::dbInst_destroy $parent
+          odb::dbNet_destroy $above
+        }
+        foreach pin $below {
+          dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
+        }
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+        puts $handle [format "late  %-56s %s moved up past %s (%.3f ns, %d registers)" [lindex $entry 0] $name $past $delay [llength $below]]
+        incr hopped
+        continue
+      }
       set name [$cell getName]
       remove_tree_cell $cell
       foreach pin $below {
@@ -1062,7 +1119,7 @@ proc trim_branch_skew {report {half 0.35}} {
     set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
     puts $handle [format "after (by bookkeeping): %-8s %.3f to %.3f ns" $clock [lindex $times 0] [lindex $times end]]
   }
-  puts $handle "balance cells removed $removed, leaf drivers removed $moved, buf_2 steps added $steps"
+  puts $handle "balance cells removed $removed, leaf drivers removed $moved, leaf drivers moved up $hopped, buf_2 steps added $steps"
   close $handle
   puts [read [open $report]]
 }
