@@ -26,7 +26,7 @@ Placement
   antenna figures.
 * ``make top-check`` places the abstract and the slow timing model in an
   empty top with a TopMetal2 grid of its own and routes every pin from the
-  die edge. On the views of r5, r10, r12 and r16 it reached 433 of 433 pins and
+  die edge. On the views of r5, r10, r12, r16 and r22 it reached 433 of 433 pins and
   all 55 TopMetal1 supply shapes, with no overflow, no router violation and
   no TM2.bR marker (run record r5 top check).
 
@@ -113,8 +113,8 @@ The block's share is 3% per rail, measured from its TopMetal1 pins (32 mV at
 figure                     value                         run
 =========================  ============================  ==================
 block share, per rail      3%                            specification
-measured, worst rail       0.122% (1.47 mV, VSS)         sign-off run r16
-power it was measured at   55.0 mW (fine-scan workload)  sign-off run r16
+measured, worst rail       0.079% (0.95 mV, VSS)         sign-off run r22
+power it was measured at   54.1 mW (fine-scan workload)  sign-off run r22
 =========================  ============================  ==================
 
 TopMetal2
@@ -146,16 +146,17 @@ Clocks
 ================  ====================  ===========  ====================  ===========
 clock             slow, min to max      slow, mean   fast, min to max      fast, mean
 ================  ====================  ===========  ====================  ===========
-``core_clk``      2.81 to 3.50 ns       3.18 ns      1.15 to 1.45 ns       1.31 ns
-``axi_clk``       3.11 to 3.27 ns       3.18 ns      1.30 to 1.38 ns       1.32 ns
+``core_clk``      2.53 to 3.30 ns       2.83 ns      1.05 to 1.34 ns       1.16 ns
+``axi_clk``       2.47 to 2.86 ns       2.78 ns      1.05 to 1.16 ns       1.12 ns
 ================  ====================  ===========  ====================  ===========
 
-These are release 1.0's figures; release 1.1 is not released, and its
-best run r19 has the ``core_clk`` registers at 2.53 to 3.33 ns (slow) and
-the ``axi_clk`` registers at 2.46 to 2.85 ns. The figures are for rising
-edges at the register clock pins on r16's database, the range from ``scripts/clock_report.tcl`` and the mean from
-sign-off's port-budget reference. The SRAM clock pins lead their read data
-registers by 0.60 to 0.73 ns at the slow corner.
+The figures are for rising edges at the register clock pins on the
+database of r22, release 1.1's release run, the range from
+``scripts/clock_report.tcl`` and the mean from sign-off's port-budget
+reference. The SRAM clock pins lead their read data registers by 0.50 to
+0.77 ns at the slow corner. Release 1.0 (r16) had the ``core_clk``
+registers at 2.81 to 3.50 ns and the ``axi_clk`` registers at 3.11 to
+3.27 ns (slow), so a top built for 1.0 must rebalance its tree.
 
 Resets
 ------
@@ -349,14 +350,14 @@ load. The difference is the uncertainty and the derates' share, and what is
 left may not exceed 10 ps (rounding and the model's lumped load).
 
 =======================================  ========  =========  ========  =========
-arc (rising data, r16)                   slow      block STA  fast      block STA
+arc (rising data, r22)                   slow      block STA  fast      block STA
 =======================================  ========  =========  ========  =========
-``fe_sample[100]`` setup                 -1.891    -1.502     -0.794    -0.516
-``fe_sample[100]`` hold                  1.968     2.207      0.824     0.952
-``mcu_rec_data[40]`` clock to output     3.605     3.786      1.489     1.564
-``s_axi_wdata[7]`` setup                 -1.821    -1.218     -0.770    -0.286
-``s_axi_wdata[7]`` hold                  1.903     2.155      0.800     0.934
-``s_axi_rdata[7]`` clock to output       3.946     4.144      1.629     1.711
+``fe_sample[100]`` setup                 -1.575    -1.200     -0.641    -0.370
+``fe_sample[100]`` hold                  1.653     1.878      0.671     0.792
+``mcu_rec_data[40]`` clock to output     3.248     3.411      1.362     1.430
+``s_axi_wdata[7]`` setup                 -1.538    -0.956     -0.618    -0.143
+``s_axi_wdata[7]`` hold                  1.624     1.856      0.649     0.773
+``s_axi_rdata[7]`` clock to output       3.391     3.561      1.362     1.431
 =======================================  ========  =========  ========  =========
 
 All figures are in ns. After the uncertainty and the derates are taken off,
@@ -367,7 +368,7 @@ has its register at the edge.
 Power
 -----
 
-Power of the three bench workloads on r16's final netlist with its extracted
+Power of the three bench workloads on r22's final netlist with its extracted
 parasitics, at the typical corner (1.20 V, 25 C), from ``make power-split``
 after ``power-ratios``. The figures are in mW. "Clock" is the dynamic power of
 the clock network: tree buffers and delay cells, clock gates and the clock
@@ -380,15 +381,12 @@ search and 15% for coarse search.
 =============  ======  ======  ============  ===========  =========  ===========================
 workload       total   SRAMs   cells, clock  cells, rest  leakage    cells against fine scan
 =============  ======  ======  ============  ===========  =========  ===========================
-fine scan      55.82   35.37   11.73         8.71         0.010      100%
-hover search   8.41    2.44    3.71          2.26         0.010      29.2% (at most 40%)
-coarse search  4.34    0.76    2.39          1.18         0.010      17.5% (at most 15%, missed)
+fine scan      54.87   35.11   11.06         8.68         0.010      100%
+hover search   7.64    2.32    3.07          2.24         0.010      26.9% (at most 40%)
+coarse search  3.59    0.66    1.76          1.17         0.010      14.9% (at most 15%)
 =============  ======  ======  ============  ===========  =========  ===========================
 
-Sign-off's own power check reads 55.0 mW for fine scan on the same database
-(run r16). These are release 1.0's figures; on r19, the best run of the
-unreleased 1.1, coarse search takes 14.9% and hover search 26.9% of fine
-scan's 19.79 mW of standard-cell power. Coarse search misses its bound after three attempts: 1.07 of its
-3.58 mW of standard-cell power is the full-rate clock, 0.63 mW of it the
-trunk from the clock entry to the root gates, and 0.87 mW the gated buffers
-below the clock gates (``runs/r14_closure.rst``).
+Sign-off's own power check reads 54.1 mW for fine scan on the same database
+(run r22). Coarse search took 17.5% in release 1.0 (r16), when its
+full-rate clock took 1.07 of 3.58 mW; with the root gates at the clock
+entry it takes 0.443 of 2.94 mW (``runs/r22_release_1_1.rst``).

@@ -1,18 +1,18 @@
 emr_demod release notes
 =======================
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
-The 1.1 work brings coarse search within the specification's 15% of
-fine-scan standard-cell power by a short full-rate clock. Its best run,
-r19 (``make signoff`` in an empty build folder of a clean clone at
-``dcfcb42``), passed every check of ``signoff run`` but the clock-pin slew
-(226 ps against 150 ps on six lane 0 pins) and the record of 1.0's figures,
-and every project check, with coarse/fine at 14.9% and hover/fine at 26.9%.
-The slew stands open in ``signoff/pending``, so 1.1 is not released and 1.0
-stays the signed-off release. The function, the bench and the latency are
-those of 1.0.
+Release 1.1 of ``emr_demod`` stands at commit ``161803f``. It brings coarse
+search within the specification's 15% of fine-scan standard-cell power by
+a short full-rate clock: 14.9% in the release run r22, from 17.5% in 1.0.
+r22 is ``make signoff`` in an empty build folder of a clean clone at that
+commit. Its full ``signoff run`` ended SIGNOFF PASS (29 checks, the record
+included), every project check passed, and ``signoff run --release`` on its
+database ended SIGNOFF PASS (29 checks). ``runs/signoff.csv`` was written by ``signoff
+run --record`` on the same database. The function, the bench and the
+latency are those of 1.0. Later commits change only documents and records.
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -42,11 +42,18 @@ What changed from 1.0
   with placement parasitics for ``make power-cts``; finish reports the
   enable slacks again. A tree-builder buffer left across a macro row from
   all its sinks moves to their side.
+* The skew trim after routing no longer joins a late leaf's registers onto
+  a net wider than 250 um. It feeds the leaf's driver from the net above
+  its parent instead, which met the clock-pin slew that r19 missed
+  (``runs/r22_release_1_1.rst``).
+* ``make prove-covering`` proves the sequencer's two covering assertions
+  by k-induction over every input sequence, in CI, and its self-test sees
+  the proof fail on copies with one enable term deleted.
 
 Why: in 1.0 the full-rate trunk to 19 root gates spread over the die took
 0.63 mW of coarse search's 3.58 mW, and three attempts that kept the tree's
-structure reached 17.5% at best (``runs/r14_closure.rst``). In r19 the
-full-rate clock takes 0.442 mW.
+structure reached 17.5% at best (``runs/r14_closure.rst``). In r22 the
+full-rate clock takes 0.443 mW.
 
 Runs
 ~~~~
@@ -60,17 +67,23 @@ r18    one setup miss (SB_S gate enable), clock slew, RTL read     ``runs/r17_sh
 r19    every check but the clock-pin slew and the record;          ``runs/r17_short_clock.rst``
        coarse/fine 14.9%; ``--record`` wrote ``runs/signoff.csv``
 r20    stopped at global route (EST-0104)                          ``runs/r17_short_clock.rst``
-r21    slew met, ``core_clk`` skew 1.018 ns and capacitance missed ``runs/r17_short_clock.rst``
+r21    slew met; ``core_clk`` skew 1.018 ns, capacitance missed    ``runs/r17_short_clock.rst``
+t12-4  trials of the skew trim and the macro row sides             ``runs/r22_release_1_1.rst``
+r22    release run: SIGNOFF PASS and every project check;          ``runs/r22_release_1_1.rst``
+       coarse/fine 14.9%, clock-pin slew 70 ps
 =====  ==========================================================  ==============================
 
 What is open
 ~~~~~~~~~~~~
 
-* The clock-pin slew of r19 and a release run that ends SIGNOFF PASS, with
-  ``signoff run --release`` and the views and integration figures from it.
 * Two surviving mutants over all modules and four in control logic
-  (``doc/design_review.rst``), and the bank gate's deferred-context term,
-  which no bench run exercises (review finding Q2).
+  (``doc/design_review.rst``). The bench leaves the bank gate's
+  deferred-context term unexercised (review finding Q2), and the covering
+  proof (``make prove-covering``) covers it instead.
+* Two figures are worse than in 1.0 and within their limits: the
+  ``core_clk`` port skew, 0.469 ns of the 0.5 ns allowed (1.0: 0.265 ns),
+  and the ``core_clk`` skew, 0.765 ns of its 0.80 ns target (1.0: 0.691 ns).
+* The flow was run at eight threads only, with the placer's default seed.
 
 Release 1.0
 -----------

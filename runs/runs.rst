@@ -511,3 +511,43 @@ included). A record of each run that decided something is beside this table.
      - --
      - --
      - ``r17_short_clock.rst``
+   * - t12
+     - 161803f's RTL; r19's scan database, macro row sides by the nearer row edge and the new skew trim
+     - routed; the second repair round's trim left core_clk at 2.215 to 3.289 ns (four lane 0 registers in the south-east corner early on a side buffer of their own); final figures not read
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``r22_release_1_1.rst``
+   * - t13
+     - 161803f's RTL; r19's tree stage and first routes, both repair rounds and finish with the new skew trim
+     - ``signoff run --only clocks,slack,electrical`` passes (clock-pin slew 70 ps); core_clk skew 0.765 ns, coarse/fine 14.9%
+     - +0.039 (flow)
+     - 0.0
+     - +0.087 (fast, flow)
+     - 0
+     - --
+     - --
+     - ``r22_release_1_1.rst``
+   * - t14
+     - 161803f's RTL; r19's scan database, t12 with each macro row side balanced apart
+     - routed; core_clk skew 0.777 ns, setup missed; not kept
+     - -0.030 (flow)
+     - -0.03
+     - +0.097 (fast, flow)
+     - 0
+     - --
+     - --
+     - ``r22_release_1_1.rst``
+   * - r22
+     - 161803f, ``make signoff`` in an empty build folder of a clean clone (release 1.1)
+     - full ``signoff run``: SIGNOFF PASS (29 checks, the record against r19's included); every own check passes: coarse/fine 14.9%, hover/fine 27.0%, core_clk skew 0.765 ns; ``--record`` wrote ``runs/signoff.csv``; ``signoff run --release``: SIGNOFF PASS (29 checks)
+     - +0.039 (sign-off), +0.039 (flow)
+     - 0.0
+     - +0.087 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,871 / 709,209
+     - ``r22_release_1_1.rst``
