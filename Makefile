@@ -100,6 +100,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/power.mk
 include formal/formal.mk
+include scripts/test_enable.mk
 
 # SIGN-OFF
 # The signoff command judges what the flow built; each partial run has its
@@ -114,13 +115,14 @@ early: $(FLOW_OUT)/global_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # CI: the function checks, the flow through global placement with its own
-# checks, the covering proof, and the early constraint check on the placed
-# database.
+# checks, the covering proof, the test-enable check, and the early
+# constraint check on the placed database.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) prove-covering
+	$(MAKE) test-enable
 	$(MAKE) early
 
 # The whole flow to GDS, the hand-off views, the full sign-off run and the

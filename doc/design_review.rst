@@ -373,9 +373,12 @@ bench runs; from commit ``ed036f0`` on it catches 28 of 30 and 16 of 20.
 The mutant that survives over all modules, ``scan_en`` stuck at 0 in the
 AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the S7 change
 and stays with S8: no bench run raises ``scan_en``, so no run sees the gates
-held open by it. A run that holds ``scan_en`` high and checks that a gated
-register loads is still to be written, and the bench is locked while the
-1.1 work goes on. The second, ``u_sb_s.read_pending`` never reset
+held open by it. The bench is locked, so the test stands outside it:
+``make test-enable`` (in CI) resets both domains, holds every functional
+input quiet, raises ``scan_en`` and checks that each of the 132 clock gates
+passes its clock. With this mutant planted it fails on the three
+``axi_clk`` gates (``make selftest-test-enable``). Sign-off's draw runs the
+bench alone, so its count still has the mutant surviving. The second, ``u_sb_s.read_pending`` never reset
 (``rtl/emr_sram_spectrum.sv:55``), came with the SB macro gate of 1.1: a
 flop that starts at 1 opens the macro and data gates for one edge and loads
 the read data register, which nothing reads before the next read of SB_S

@@ -12,7 +12,9 @@ commit. Its full ``signoff run`` ended SIGNOFF PASS (29 checks, the record
 included), every project check passed, and ``signoff run --release`` on its
 database ended SIGNOFF PASS (29 checks). ``runs/signoff.csv`` was written by ``signoff
 run --record`` on the same database. The function, the bench and the
-latency are those of 1.0. Later commits change only documents and records.
+latency are those of 1.0. Later commits change only documents, records and
+one project check (``make test-enable``); the RTL and the flow are those of
+``161803f``.
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -77,12 +79,17 @@ What is open
 ~~~~~~~~~~~~
 
 * Two surviving mutants over all modules and four in control logic
-  (``doc/design_review.rst``). The bench leaves the bank gate's
+  (``doc/design_review.rst``). ``make test-enable``, outside the bench,
+  catches the one of them that ties ``scan_en`` off in the AXI domain's
+  test enable. The bench leaves the bank gate's
   deferred-context term unexercised (review finding Q2), and the covering
   proof (``make prove-covering``) covers it instead.
 * Two figures are worse than in 1.0 and within their limits: the
   ``core_clk`` port skew, 0.469 ns of the 0.5 ns allowed (1.0: 0.265 ns),
   and the ``core_clk`` skew, 0.765 ns of its 0.80 ns target (1.0: 0.691 ns).
+* With a random two-state start the covering assertions stop a run on the
+  first or second ``core_clk`` edge, before the reset has passed its
+  synchronizer. The bench starts from unknown values and does not see it.
 * The flow was run at eight threads only, with the placer's default seed.
 
 Release 1.0

@@ -15,8 +15,9 @@ Its release run r22 is `make signoff` in an empty build folder of a clean
 clone at that commit: the full `signoff run` ended SIGNOFF PASS (29
 checks, the record included) and every project check passed. `signoff run
 --record` on r22's database wrote `runs/signoff.csv`, and `signoff run
---release` on it ended SIGNOFF PASS (29 checks). Later commits change only documents and
-records.
+--release` on it ended SIGNOFF PASS (29 checks). Later commits change only
+documents, records and one project check (`make test-enable`); the RTL and
+the flow are those of `161803f`.
 
 Release 1.1 brings coarse search within the specification's 15% of
 fine-scan standard-cell power (14.9%, from 17.5% in 1.0). The `core_clk`
@@ -94,17 +95,29 @@ Closed on r22 (every check of `signoff run` and every project check):
   of fine-scan standard-cell power, the clock report with its skew targets,
   hold cells on SRAM inputs, gated flops, no TopMetal2, utilization, the
   test-enable tree, scan shift on the final netlist, the four-state reset
-  check in Icarus, the covering proof, the abstract at an empty top. Every
+  check in Icarus, the covering proof, the abstract at an empty top, and
+  (added after r22, run on the RTL of `161803f`) the test-enable check. Every
   check's self-test (`make -k backend-selftests selftest-covering
   top-check-selftest project-selftests`) rejected its planted faults on
-  r22's build.
+  r22's build; `selftest-test-enable`, which came later, rejects both of
+  its faults on the same RTL.
 
 Open:
 
-- Two mutants survive over all modules (`scan_en` stuck at 0 in the AXI
-  domain's test enable, and `u_sb_s.read_pending` never reset), and four in
+- Two mutants survive sign-off's draw over all modules, and four in
   control logic change no output (doc/design_review.rst, Surviving
-  mutants). The bench is locked, so no run was added for them.
+  mutants). The bench is locked, so no run was added to it. `scan_en`
+  stuck at 0 in the AXI domain's test enable is caught outside the bench
+  by `make test-enable` (in CI), which checks that all 132 clock gates pass
+  their clock with `scan_en` high. `u_sb_s.read_pending` never reset
+  changes no output.
+- With a random two-state start (Verilator, seeds 2, 3, 5, 7 and 42), the
+  covering assertions stop the run on the first or second `core_clk` edge,
+  before the reset has passed its synchronizer (the ingress root gate, the
+  old-sample gate and the AXI control gate). The bench and the four-state
+  checks start from unknown or zero values and do not see it. The
+  assertions were written for known violations from time 0 and were not
+  changed.
 - No bench run aborts a window in its first period while the previous
   readout runs, so the bench leaves the bank gate's deferred-context term
   unexercised (review finding Q2); the covering proof covers it.
@@ -136,8 +149,8 @@ platform files in `$FLOW_HOME`. The test command, which CI runs through
 It runs `signoff run signoff/emr_demod.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supplies, floorplan targets
-and the floorplan check's own failing-input test), the covering proof, and
-`signoff run --early` on the placed database.
+and the floorplan check's own failing-input test), the covering proof, the
+test-enable check, and `signoff run --early` on the placed database.
 
 | target | what it makes |
 |---|---|
@@ -146,8 +159,8 @@ and the floorplan check's own failing-input test), the covering proof, and
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own corner), netlist, SPEF at the maximum and minimum RC corners, SDC of each mode, with the abstract check and the comparison of the models with the block's own timing |
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
 | `make power-cts` | the power ratios and their split on the tree stage's netlist with placement parasitics, before routing |
-| `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof) run on a copy with a fault planted in it |
-| `make signoff` | everything above, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split and the covering proof); every check runs, and the target fails at the end if any failed |
+| `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables) run on a copy with a fault planted in it |
+| `make signoff` | everything above, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof and the test-enable check); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
