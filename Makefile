@@ -100,6 +100,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/power.mk
 include formal/formal.mk
+include formal/mutants/mutants.mk
 include scripts/test_enable.mk
 
 # SIGN-OFF

@@ -379,38 +379,65 @@ input quiet, raises ``scan_en`` and checks that each of the 132 clock gates
 passes its clock. With this mutant planted it fails on the three
 ``axi_clk`` gates (``make selftest-test-enable``). Sign-off's draw runs the
 bench alone, so its count still has the mutant surviving. The second, ``u_sb_s.read_pending`` never reset
-(``rtl/emr_sram_spectrum.sv:55``), came with the SB macro gate of 1.1: a
-flop that starts at 1 opens the macro and data gates for one edge and loads
-the read data register, which nothing reads before the next read of SB_S
-overwrites it, so no output differs; it stays listed. The ``backpressure``
-run catches an inverted clock on channel 8's summary gate and a stuck
-``frame_unsent_kept``, and ``edges`` catches an inverted divider remainder
-bit with a window whose numerators divide exactly. The four that survive in control logic were traced, and no
-input sequence was found that changes an output, so they stay listed
-rather than tested:
+(``rtl/emr_sram_spectrum.sv:55``), came with the SB macro gate of 1.1.
+The ``backpressure`` run catches an inverted clock on channel 8's summary
+gate and a stuck ``frame_unsent_kept``, and ``edges`` catches an inverted
+divider remainder bit with a window whose numerators divide exactly.
+
+The bench cannot reach the five survivors below, so we settle them by
+proof. ``make prove-mutants`` writes each mutant into a copy of its module
+and proves by k-induction that a miter of the original and the copy never
+shows a different output (SymbiYosys with Yices). The scope is the smallest
+that holds the argument. Its only assumptions are the reset in the first
+cycle, the test enable high in reset and ``scan_en`` low outside it, as the
+specification's Clocks and resets section and the interface give them, and
+three facts proved on their own modules: no SB_S request and no spectrum
+write in reset, and the SB_S clock enable covering every SB_S access.
+``make prove-mutants-selftest`` plants a fault that changes an output into
+each miter, and each then fails. Run on the RTL of ``161803f``, four of
+the five are proved equivalent, and the lane mutant is not decided, so
+``make prove-mutants`` fails and the mutant stays listed.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no output can differ
+     - proof
+   * - ``rtl/emr_sram_spectrum.sv:55``, ``u_sb_s.read_pending`` never reset
+     - A flop that starts at 1 loads once in reset, from an enable that
+       is low there, so it is 0 from the first edge on and the read data
+       register sees the same edges as in the original.
+     - equivalent, SB wrapper with a macro whose reads return any value
+       (1 s)
    * - ``rtl/emr_position.sv:385``, ``state == POSITION_DIVIDE`` stuck at 1
        in ``result_load``
      - The extra load happens only when the shared divider finishes a
        tracker division while the position unit is idle. It overwrites the
        tilt register, which the next position start clears before it is
        read.
+     - equivalent, spectrum store with tracker, position unit and divider
+       (48 s)
    * - ``rtl/emr_readout.sv:389``, ``sub_valid`` of lane 1 never reset
      - The flop feeds the readout's own clock-gate enable. It can be high only
        in the first cycle of a reset, and the next edge reloads it from a
        stage that reset already holds at 0.
-   * - ``rtl/emr_spectrum_store.sv:123``, ``reload_pending`` stuck at 1 in
+     - equivalent, readout (45 s), with the store proved blind to
+       ``pass_busy`` in reset
+   * - ``rtl/emr_spectrum_store.sv:125``, ``reload_pending`` stuck at 1 in
        ``root_enable``
      - The store's root gate stays open. Every register behind it either
        holds its value or reloads one that no macro pin or output reads, and
        the sub-gates keep their own enables, so only power changes.
+     - equivalent, spectrum store with tracker, position unit and divider
+       (50 s)
    * - ``rtl/emr_dft_lane.sv:161``, lane 1 ``issue_entry[1]`` inverted
      - Entries swap RAM addresses within each group of four. The update and
        the readout use the same swap, the twiddle and difference follow the
        slot, and the readout takes bin numbers from lane 0. The state RAMs
        cannot be read over AXI.
+     - not decided. The lane miter passes with the copy's state reads
+       tied to the original's, which holds only for words written since
+       reset. That a word not yet written is never read into an output
+       (a fresh window's first update takes the state as zero) needs the
+       sequencer in the proof, which was not done.

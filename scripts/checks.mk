@@ -16,7 +16,7 @@ CHECK_ENV := CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST="$(NETL
 project-checks: scan-shift xcheck power-ratios power-split prove-covering test-enable
 
 project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios selftest-power-split selftest-covering \
-  prove-covering-selftest selftest-test-enable
+  prove-covering-selftest selftest-test-enable prove-mutants-selftest
 
 # Gate-level simulation models of the kit's cells, from Liberty. The latch
 # clock gates are missing there and come from scripts/scan_shift_gate.v.
