@@ -13,8 +13,9 @@ included), every project check passed, and ``signoff run --release`` on its
 database ended SIGNOFF PASS (29 checks). ``runs/signoff.csv`` was written by ``signoff
 run --record`` on the same database. The function, the bench and the
 latency are those of 1.0. Later commits change only documents, records and
-one project check (``make test-enable``); the RTL and the flow are those of
-``161803f``.
+project checks (``make test-enable``, ``make prove-mutants``); the RTL and
+the flow are those of ``161803f``. r23 repeated the release run at
+``bc09c19`` and gave r22's figures.
 
 What changed from 1.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -73,6 +74,8 @@ r21    slew met; ``core_clk`` skew 1.018 ns, capacitance missed    ``runs/r17_sh
 t12-4  trials of the skew trim and the macro row sides             ``runs/r22_release_1_1.rst``
 r22    release run: SIGNOFF PASS and every project check;          ``runs/r22_release_1_1.rst``
        coarse/fine 14.9%, clock-pin slew 70 ps
+r23    release run repeated, ``signoff`` 1.6d: r22's figures       ``runs/r23_repeat.rst``
+r24    the flow at six threads: r23's final database               ``runs/r23_repeat.rst``
 =====  ==========================================================  ==============================
 
 What is open
@@ -84,13 +87,17 @@ What is open
   test enable. The bench leaves the bank gate's
   deferred-context term unexercised (review finding Q2), and the covering
   proof (``make prove-covering``) covers it instead.
+  ``make prove-mutants`` proves four of the others equivalent to the RTL
+  and does not decide lane 1's inverted ``issue_entry[1]``.
 * Two figures are worse than in 1.0 and within their limits: the
   ``core_clk`` port skew, 0.469 ns of the 0.5 ns allowed (1.0: 0.265 ns),
   and the ``core_clk`` skew, 0.765 ns of its 0.80 ns target (1.0: 0.691 ns).
 * With a random two-state start the covering assertions stop a run on the
   first or second ``core_clk`` edge, before the reset has passed its
   synchronizer. The bench starts from unknown values and does not see it.
-* The flow was run at eight threads only, with the placer's default seed.
+* The flow was run with the placer's default seed only. At six threads
+  (r24) it gave the final database of eight (r23), byte for byte
+  (``runs/r23_repeat.rst``).
 
 Release 1.0
 -----------

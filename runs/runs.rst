@@ -551,3 +551,23 @@ included). A record of each run that decided something is beside this table.
      - 0 (kit deck)
      - 40,871 / 709,209
      - ``r22_release_1_1.rst``
+   * - r23
+     - ``bc09c19`` (RTL and flow of ``161803f``), ``make signoff`` in an empty build folder of a clean clone, ``signoff`` 1.6d
+     - full ``signoff run``: SIGNOFF PASS (29 checks, the record against r22's included); every own check passes; ``--release``: SIGNOFF PASS (29 checks); ``--record`` rewrote ``runs/signoff.csv`` unchanged; figures equal r22's
+     - +0.039 (sign-off), +0.039 (flow)
+     - 0.0
+     - +0.087 (fast)
+     - 0
+     - 0 (kit deck)
+     - 40,871 / 709,209
+     - ``r23_repeat.rst``
+   * - r24
+     - ``bc09c19`` with 6 threads in place of 8 (scratch change), ``make finish`` in an empty build folder of a clean clone
+     - GDS; every database after the flow's stages equals r23's byte for byte but ``global_route.odb``; no ``signoff run``
+     - +0.039 (flow)
+     - 0.0
+     - +0.087 (fast, flow)
+     - 0
+     - --
+     - 40,871 / 709,209
+     - ``r23_repeat.rst``

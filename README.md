@@ -16,8 +16,12 @@ clone at that commit: the full `signoff run` ended SIGNOFF PASS (29
 checks, the record included) and every project check passed. `signoff run
 --record` on r22's database wrote `runs/signoff.csv`, and `signoff run
 --release` on it ended SIGNOFF PASS (29 checks). Later commits change only
-documents, records and one project check (`make test-enable`); the RTL and
-the flow are those of `161803f`.
+documents, records and project checks (`make test-enable`, `make
+prove-mutants`); the RTL and the flow are those of `161803f`. r23 repeated
+the release run at `bc09c19` with `signoff` 1.6d: SIGNOFF PASS in the full
+run, with `--release` and with `--record`, every project check passing and
+r22's figures. r24 gave r23's final database byte for byte at six threads
+(`runs/r23_repeat.rst`).
 
 Release 1.1 brings coarse search within the specification's 15% of
 fine-scan standard-cell power (14.9%, from 17.5% in 1.0). The `core_clk`
@@ -101,16 +105,22 @@ Closed on r22 (every check of `signoff run` and every project check):
   top-check-selftest project-selftests`) rejected its planted faults on
   r22's build; `selftest-test-enable`, which came later, rejects both of
   its faults on the same RTL.
+- Added after r22 and run on the RTL of `161803f`: four of the five
+  surviving mutants that the review traced are proved by k-induction to
+  change no output (`make prove-mutants`), and each miter fails on a
+  planted fault (`make prove-mutants-selftest`).
 
 Open:
 
 - Two mutants survive sign-off's draw over all modules, and four in
-  control logic change no output (doc/design_review.rst, Surviving
-  mutants). The bench is locked, so no run was added to it. `scan_en`
-  stuck at 0 in the AXI domain's test enable is caught outside the bench
-  by `make test-enable` (in CI), which checks that all 132 clock gates pass
-  their clock with `scan_en` high. `u_sb_s.read_pending` never reset
-  changes no output.
+  control logic (doc/design_review.rst, Surviving mutants). The bench is
+  locked, so no run was added to it. `scan_en` stuck at 0 in the AXI
+  domain's test enable is caught outside the bench by `make test-enable`
+  (in CI), which checks that all 132 clock gates pass their clock with
+  `scan_en` high. `make prove-mutants` proves four of the other five
+  equivalent to the RTL. It does not decide lane 1's inverted
+  `issue_entry[1]`, since its miter holds only for state words written
+  since reset, so the target fails and that mutant stays open.
 - With a random two-state start (Verilator, seeds 2, 3, 5, 7 and 42), the
   covering assertions stop the run on the first or second `core_clk` edge,
   before the reset has passed its synchronizer (the ingress root gate, the
@@ -124,7 +134,8 @@ Open:
 - Two figures are worse than in 1.0 and within their limits: the
   `core_clk` port skew (0.469 ns of 0.5, 1.0: 0.265) and the `core_clk`
   skew (0.765 ns of the 0.80 ns target, 1.0: 0.691).
-- Not run: the flow at another thread count or placement seed.
+- Not run: the flow with another placement seed. At six threads (r24) it
+  gives the final database of eight (r23).
 
 The records of the 1.1 work are `runs/entry_gate_estimate.rst` (the
 estimate before layout), `runs/r17_short_clock.rst` (the tree-stage trials
@@ -159,8 +170,9 @@ test-enable check, and `signoff run --early` on the placed database.
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own corner), netlist, SPEF at the maximum and minimum RC corners, SDC of each mode, with the abstract check and the comparison of the models with the block's own timing |
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
 | `make power-cts` | the power ratios and their split on the tree stage's netlist with placement parasitics, before routing |
-| `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables) run on a copy with a fault planted in it |
-| `make signoff` | everything above, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof and the test-enable check); every check runs, and the target fails at the end if any failed |
+| `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables, mutant proofs' miters) run on a copy with a fault planted in it |
+| `make prove-mutants` | the equivalence proofs of the surviving mutants (fails while one is not decided) |
+| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof and the test-enable check); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
