@@ -78,6 +78,9 @@ r23    release run repeated, ``signoff`` 1.6d: r22's figures       ``runs/r23_re
 r24    the flow at six threads: r23's final database               ``runs/r23_repeat.rst``
 =====  ==========================================================  ==============================
 
+At six threads (r24) the flow built r23's final database byte for byte.
+The placer takes no seed, so the flow's result is fixed by its inputs.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -95,9 +98,6 @@ What is open
 * With a random two-state start the covering assertions stop a run on the
   first or second ``core_clk`` edge, before the reset has passed its
   synchronizer. The bench starts from unknown values and does not see it.
-* The flow was run with the placer's default seed only. At six threads
-  (r24) it gave the final database of eight (r23), byte for byte
-  (``runs/r23_repeat.rst``).
 
 Release 1.0
 -----------

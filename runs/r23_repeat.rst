@@ -69,6 +69,7 @@ Not checked
 
 * r24 had no ``signoff run`` or project check, since its final database is
   r23's. What differs in ``global_route.odb`` was not read.
-* No run used another placement seed.
+* No other seed was tried, since OpenROAD's ``global_placement`` and
+  ``detailed_placement`` take none.
 * The self-tests of the checks were not repeated on r23's build. They ran
   on r22's, whose final database r23 repeats.

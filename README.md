@@ -109,6 +109,10 @@ Closed on r22 (every check of `signoff run` and every project check):
   surviving mutants that the review traced are proved by k-induction to
   change no output (`make prove-mutants`), and each miter fails on a
   planted fault (`make prove-mutants-selftest`).
+- The flow's result does not depend on its thread count: at six threads
+  (r24) it builds the final database of eight (r23) byte for byte. The
+  placer takes no seed (OpenROAD's `global_placement` and
+  `detailed_placement` have none), so there is no seed to vary.
 
 Open:
 
@@ -134,8 +138,6 @@ Open:
 - Two figures are worse than in 1.0 and within their limits: the
   `core_clk` port skew (0.469 ns of 0.5, 1.0: 0.265) and the `core_clk`
   skew (0.765 ns of the 0.80 ns target, 1.0: 0.691).
-- Not run: the flow with another placement seed. At six threads (r24) it
-  gives the final database of eight (r23).
 
 The records of the 1.1 work are `runs/entry_gate_estimate.rst` (the
 estimate before layout), `runs/r17_short_clock.rst` (the tree-stage trials
