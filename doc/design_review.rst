@@ -370,16 +370,17 @@ Surviving mutants
 On runs r10 to r16 the sign-off draw (default seed) catches 29 of 30
 mutants over all modules and 16 of 20 in control logic with the twelve
 bench runs; from commit ``ed036f0`` on it catches 28 of 30 and 16 of 20.
-The mutant that survives over all modules, ``scan_en`` stuck at 0 in the
-AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the S7 change
+The first of the two that survive over all modules, ``scan_en`` stuck at 0
+in the AXI domain's test enable (``rtl/emr_demod.sv:80``), came with the S7 change
 and stays with S8: no bench run raises ``scan_en``, so no run sees the gates
 held open by it. The bench is locked, so the test stands outside it:
 ``make test-enable`` (in CI) resets both domains, holds every functional
 input quiet, raises ``scan_en`` and checks that each of the 132 clock gates
 passes its clock. With this mutant planted it fails on the three
 ``axi_clk`` gates (``make selftest-test-enable``). Sign-off's draw runs the
-bench alone, so its count still has the mutant surviving. The second, ``u_sb_s.read_pending`` never reset
-(``rtl/emr_sram_spectrum.sv:55``), came with the SB macro gate of 1.1.
+bench alone, so its count still has the mutant surviving. The second,
+``u_sb_s.read_pending`` never reset (``rtl/emr_sram_spectrum.sv:55``),
+came with the SB macro gate of 1.1.
 The ``backpressure`` run catches an inverted clock on channel 8's summary
 gate and a stuck ``frame_unsent_kept``, and ``edges`` catches an inverted
 divider remainder bit with a window whose numerators divide exactly.
@@ -391,12 +392,15 @@ shows a different output (SymbiYosys with Yices). The scope is the smallest
 that holds the argument. Its only assumptions are the reset in the first
 cycle, the test enable high in reset and ``scan_en`` low outside it, as the
 specification's Clocks and resets section and the interface give them, and
-three facts proved on their own modules: no SB_S request and no spectrum
-write in reset, and the SB_S clock enable covering every SB_S access.
-``make prove-mutants-selftest`` plants a fault that changes an output into
-each miter, and each then fails. Run on the RTL of ``161803f``, four of
-the five are proved equivalent, and the lane mutant is not decided, so
-``make prove-mutants`` fails and the mutant stays listed.
+facts proved on their own modules, named with each mutant below. ``make
+prove-mutants-selftest`` plants a fault that changes an output into each
+miter, and each then fails. The self-test covers the miters alone. The
+lane's supporting proofs were seen to fail once each on a planted fault
+outside it: the lane pair with ``readout_valid`` taking a data bit, the
+readout with lane 1's round gate held open, the lane's read proof without
+the sequencer's schedule, and the lane miter without the read proof. Run
+on the RTL of ``161803f``, all five mutants are proved equivalent
+(``make prove-mutants``, 10 minutes on one core).
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +439,16 @@ the five are proved equivalent, and the lane mutant is not decided, so
      - Entries swap RAM addresses within each group of four. The update and
        the readout use the same swap, the twiddle and difference follow the
        slot, and the readout takes bin numbers from lane 0. The state RAMs
-       cannot be read over AXI.
-     - not decided. The lane miter passes with the copy's state reads
-       tied to the original's, which holds only for words written since
-       reset. That a word not yet written is never read into an output
-       (a fresh window's first update takes the state as zero) needs the
-       sequencer in the proof, which was not done.
+       cannot be read over AXI. A fresh window's first pass reads words of
+       the other bank that were never written into ``readout_re`` and
+       ``readout_im`` with ``readout_valid`` low, in the original too, and
+       the readout does not load them.
+     - equivalent, lane with its own power-up contents in each copy's
+       macros, read data compared while ``readout_valid`` is high (about
+       270 s). Proved apart: the sequencer starts a pass at most every 64
+       cycles and reads only a bank that an earlier pass filled, unless the
+       pass takes the state as zero; with that schedule, every lane read
+       whose data reaches the state or the readout is of a written word;
+       two lanes with the same control inputs give the same
+       ``readout_valid`` whatever their data; and the readout's outputs do
+       not change when lane 1's data differ while ``readout_valid`` is low.

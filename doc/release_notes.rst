@@ -87,11 +87,12 @@ What is open
 * Two surviving mutants over all modules and four in control logic
   (``doc/design_review.rst``). ``make test-enable``, outside the bench,
   catches the one of them that ties ``scan_en`` off in the AXI domain's
-  test enable. The bench leaves the bank gate's
-  deferred-context term unexercised (review finding Q2), and the covering
-  proof (``make prove-covering``) covers it instead.
-  ``make prove-mutants`` proves four of the others equivalent to the RTL
-  and does not decide lane 1's inverted ``issue_entry[1]``.
+  test enable, and ``make prove-mutants`` proves the other five equivalent
+  to the RTL. Sign-off's draw runs the bench alone, so its count still
+  has all six surviving.
+* The bench leaves the bank gate's deferred-context term unexercised
+  (review finding Q2), and the covering proof (``make prove-covering``)
+  covers it instead.
 * Two figures are worse than in 1.0 and within their limits: the
   ``core_clk`` port skew, 0.469 ns of the 0.5 ns allowed (1.0: 0.265 ns),
   and the ``core_clk`` skew, 0.765 ns of its 0.80 ns target (1.0: 0.691 ns).

@@ -13,7 +13,7 @@ CHECK_ENV := CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST="$(NETL
   selftest-scan-shift selftest-xcheck selftest-power-ratios
 .NOTPARALLEL: project-checks project-selftests
 
-project-checks: scan-shift xcheck power-ratios power-split prove-covering test-enable
+project-checks: scan-shift xcheck power-ratios power-split prove-covering test-enable prove-mutants
 
 project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios selftest-power-split selftest-covering \
   prove-covering-selftest selftest-test-enable prove-mutants-selftest

@@ -157,11 +157,10 @@ $readout_valid_fault" 4 7
 
 # Proofs that the miters' assumptions rest on, each shared by the mutants
 # that name it
-supports=("store_reset registers_reset readout_reset" "" "store_reset registers_reset" "" "")
+supports=("store_reset registers_reset readout_reset" "" "store_reset registers_reset" "" "sequencer_schedule lane_reads lane_pair readout_lane1")
 
-# The lane miter ties the two state memories together, which holds only for
-# words written since reset, so it cannot settle its mutant alone.
-gaps=("" "" "" "" "reads of state words not written since reset are not covered")
+# Known gaps that keep a passing miter from settling its mutant
+gaps=("" "" "" "" "")
 
 if [ "$mode" = selftest ]; then
   for n in 0 2 3 4; do
@@ -193,7 +192,14 @@ fi
 
 # SUPPORTING PROOFS
 declare -A support_result
-for support in store_reset registers_reset readout_reset; do
+# The readout's lane 1 proof compares the readout with an unchanged copy
+# of itself.
+export MUTANT_SOURCE=$out/support/src/emr_readout_mutant.sv
+if ! plant "$MUTANT_SOURCE" emr_readout.sv "" 0 0; then
+  echo "FAIL          support readout_lane1, copy not written, see $out/support/src"
+  status=1
+fi
+for support in store_reset registers_reset readout_reset sequencer_schedule lane_reads lane_pair readout_lane1; do
   run_proof "$out/support/$support" "formal/mutants/$support.sby" ""
   read -r result seconds < "$out/support/$support/verdict"
   support_result[$support]=$result

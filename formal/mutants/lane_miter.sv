@@ -68,11 +68,10 @@ module emr_dft_lane_miter (
   endfunction
 
   // SHARED STATE MACROS
-  // The mutant's read data is tied to the original's in the proof script,
-  // so every access of the mutant must go to the swapped address of the
-  // original's, with the same data. The tie holds only while the two macros
-  // hold the same words at swapped addresses. The writes keep that, but
-  // words not written since reset are left out of this proof.
+  // The copy's read data is taken from the original's macro in the proof
+  // script, so every access of the copy must go to the swapped address of
+  // the original's, with the same data. The two macros then hold the same
+  // word at swapped addresses wherever it has been written since power-up.
   always_comb begin
     assert (u_mutant.u_state_re.read_enable == u_original.u_state_re.read_enable);
     assert (u_mutant.u_state_re.write_enable == u_original.u_state_re.write_enable);
@@ -86,14 +85,59 @@ module emr_dft_lane_miter (
     end
   end
 
+  // UNWRITTEN WORDS
+  // Power-up contents differ between the macros, so a word not yet written
+  // reads as a value of its own in the copy. The real and imaginary macros
+  // share their addresses and enables.
+  logic        read_written;
+  logic        read_tied;
+  logic [31:0] untied_re;          // left undriven, so the solver picks it
+  logic [31:0] untied_im;
+  logic [31:0] untied_re_data;
+  logic [31:0] untied_im_data;
+
+  (* keep *) logic [31:0] mutant_re_data;
+  (* keep *) logic [31:0] mutant_im_data;
+
+  emr_lane_state_written u_written (
+    .clk           (clk),
+    .write_enable  (u_original.u_state_re.write_enable),
+    .write_address (u_original.u_state_re.write_address),
+    .read_address  (u_original.u_state_re.read_address),
+    .read_written  (read_written)
+  );
+
+  always_ff @(posedge clk) begin
+    if (u_original.u_state_re.read_enable) begin
+      read_tied      <= read_written;
+      untied_re_data <= untied_re;
+      untied_im_data <= untied_im;
+    end
+  end
+
+  assign mutant_re_data = read_tied ? u_original.u_state_re.u_macro.A_DOUT : untied_re_data;
+  assign mutant_im_data = read_tied ? u_original.u_state_im.u_macro.A_DOUT : untied_im_data;
+
+  // A separate proof shows that, with the sequencer driving the lane, a read
+  // whose data reaches the readout or the state is of a written word.
+  always_comb begin
+    if (u_original.issue_valid & (u_original.issue_readout | (u_original.issue_update & ~u_original.issue_zero))) begin
+      assume (read_written);
+    end
+  end
+
   // OUTPUTS
   // Lane 1's readout_entry is read by nothing in the block, and lane 0's
-  // is not mutated. The mutant's is the swapped entry.
+  // is not mutated. The mutant's is the swapped entry. Separate proofs show
+  // that lane 1's readout_valid equals lane 0's and that the readout loads
+  // lane 1's read data only while lane 0's is high.
   always_comb begin
     assert (original_readout_valid == mutant_readout_valid);
-    assert (original_readout_re == mutant_readout_re);
-    assert (original_readout_im == mutant_readout_im);
     assert (entry_matches(original_readout_entry, mutant_readout_entry));
+    if (original_readout_valid) begin
+      assert (original_readout_re == mutant_readout_re);
+      assert (original_readout_im == mutant_readout_im);
+    end
   end
 
   // LOCKSTEP STATE
@@ -138,6 +182,9 @@ module emr_dft_lane_miter (
     assert (u_original.sum_address[7:6] == u_mutant.sum_address[7:6]);
     assert (entry_matches(u_original.sum_address[5:0], u_mutant.sum_address[5:0]));
     if (u_original.access_valid) assert (swapped(u_original.access_entry) == u_mutant.access_entry);
+    if (u_original.access_valid & (u_original.access_readout | (u_original.access_update & ~u_original.access_zero))) assert (read_tied);
+    if (u_original.read_update & ~u_original.read_zero) assert (u_original.readout_re == u_mutant.readout_re);
+    if (u_original.read_update & ~u_original.read_zero) assert (u_original.readout_im == u_mutant.readout_im);
     if (u_original.read_update | u_original.readout_valid) assert (swapped(u_original.readout_entry) == u_mutant.readout_entry);
     if (u_original.product_valid) assert (swapped(u_original.product_entry) == u_mutant.product_entry);
     if (u_original.sum_valid) assert (swapped(u_original.sum_address[5:0]) == u_mutant.sum_address[5:0]);

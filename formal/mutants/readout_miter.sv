@@ -1,5 +1,7 @@
 // Equivalence miter of the readout and its mutant copy.
-module emr_readout_miter (
+module emr_readout_miter #(
+  parameter bit LANE1_DATA_APART = 1'b0   // copy's lane 1 data only equal under readout_valid
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -17,6 +19,8 @@ module emr_readout_miter (
   input  logic [31:0] readout_im0,
   input  logic [31:0] readout_re1,
   input  logic [31:0] readout_im1,
+  input  logic [31:0] other_readout_re1,
+  input  logic [31:0] other_readout_im1,
   input  logic [15:0] threshold,
   input  logic [63:0] base_valid,
   input  logic [63:0] baseline_data
@@ -100,8 +104,16 @@ module emr_readout_miter (
     .channel_data      (original_channel_data)
   );
 
+  logic [31:0] mutant_readout_re1;
+  logic [31:0] mutant_readout_im1;
+
+  assign mutant_readout_re1 = LANE1_DATA_APART ? other_readout_re1 : readout_re1;
+  assign mutant_readout_im1 = LANE1_DATA_APART ? other_readout_im1 : readout_im1;
+
   emr_readout_mutant u_mutant (
     .*,
+    .readout_re1       (mutant_readout_re1),
+    .readout_im1       (mutant_readout_im1),
     .spectrum_write    (mutant_spectrum_write),
     .spectrum_address  (mutant_spectrum_address),
     .spectrum_data     (mutant_spectrum_data),
@@ -139,6 +151,18 @@ module emr_readout_miter (
   always_comb begin
     if (!started) assume (!rst_n);
     if (!rst_n) assume (scan_en);
+  end
+
+  // LANE 1 DATA
+  // Lane 1's data need match only while lane 0's readout_valid is high,
+  // since lane 1's own readout_valid follows it. The scan pins are low in
+  // functional use, so the test enable is the complement of the reset.
+  always_comb begin
+    if (LANE1_DATA_APART) assume (scan_en == !rst_n);
+    if (LANE1_DATA_APART & readout_valid) begin
+      assume (other_readout_re1 == readout_re1);
+      assume (other_readout_im1 == readout_im1);
+    end
   end
 
   // OUTPUTS

@@ -105,10 +105,11 @@ Closed on r22 (every check of `signoff run` and every project check):
   top-check-selftest project-selftests`) rejected its planted faults on
   r22's build; `selftest-test-enable`, which came later, rejects both of
   its faults on the same RTL.
-- Added after r22 and run on the RTL of `161803f`: four of the five
-  surviving mutants that the review traced are proved by k-induction to
-  change no output (`make prove-mutants`), and each miter fails on a
-  planted fault (`make prove-mutants-selftest`).
+- Added after r22 and run on the RTL of `161803f`: the five surviving
+  mutants that the review had traced (`u_sb_s.read_pending` never reset
+  and four in control logic) are proved by k-induction to change no
+  output (`make prove-mutants`), and each miter fails on a planted fault
+  (`make prove-mutants-selftest`).
 - The flow's result does not depend on its thread count: at six threads
   (r24) it builds the final database of eight (r23) byte for byte. The
   placer takes no seed (OpenROAD's `global_placement` and
@@ -121,10 +122,9 @@ Open:
   locked, so no run was added to it. `scan_en` stuck at 0 in the AXI
   domain's test enable is caught outside the bench by `make test-enable`
   (in CI), which checks that all 132 clock gates pass their clock with
-  `scan_en` high. `make prove-mutants` proves four of the other five
-  equivalent to the RTL. It does not decide lane 1's inverted
-  `issue_entry[1]`, since its miter holds only for state words written
-  since reset, so the target fails and that mutant stays open.
+  `scan_en` high. `make prove-mutants` proves the other five equivalent
+  to the RTL. Sign-off's count still has all six surviving, since its
+  draw runs the bench alone.
 - With a random two-state start (Verilator, seeds 2, 3, 5, 7 and 42), the
   covering assertions stop the run on the first or second `core_clk` edge,
   before the reset has passed its synchronizer (the ingress root gate, the
@@ -173,8 +173,8 @@ test-enable check, and `signoff run --early` on the placed database.
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
 | `make power-cts` | the power ratios and their split on the tree stage's netlist with placement parasitics, before routing |
 | `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables, mutant proofs' miters) run on a copy with a fault planted in it |
-| `make prove-mutants` | the equivalence proofs of the surviving mutants (fails while one is not decided) |
-| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof and the test-enable check); every check runs, and the target fails at the end if any failed |
+| `make prove-mutants` | the equivalence proofs of the surviving mutants, with the proofs that their miters rest on |
+| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof, the test-enable check and the mutant proofs, which came after r23); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
