@@ -16,6 +16,7 @@
     "rtl/emr_spectrum_store.sv",
     "rtl/emr_sequencer.sv",
     "rtl/emr_axi_frontend.sv",
+    "rtl/emr_version_tie.sv",
     "rtl/emr_registers.sv",
     "rtl/emr_records.sv",
     "rtl/emr_demod.sv"

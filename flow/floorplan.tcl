@@ -44,7 +44,14 @@ foreach inst [$block getInsts] {
 # Each constant input gets a tie cell of its own, before any buffer goes, and
 # the synthesis buffers are removed, so repair_design buffers placed cells.
 # The new tie cells stand at their loads' places, which are not chosen yet,
-# so they are left unplaced for the placer.
+# so they are left unplaced for the placer. The version field's tie cells
+# stay as synthesis named them, one a bit, since a metal-only change re-ties
+# them by name.
+set version_ties [get_cells -quiet {u_version.g_bit*}]
+if {[llength $version_ties] != 8} {
+  fail "found [llength $version_ties] version tie cells, expected 8"
+}
+set_dont_touch $version_ties
 repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 foreach inst [$block getInsts] {

@@ -20,7 +20,7 @@ foreach macro $macros {
 
 # ELABORATION
 set slang_args [list --top emr_demod -D SYNTHESIS --ignore-assertions -G BINS=$::env(BINS)]
-foreach macro [concat $macros sg13g2_slgcp_1] {
+foreach macro [concat $macros sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo] {
   lappend slang_args --blackboxed-module $macro
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)

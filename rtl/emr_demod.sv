@@ -169,6 +169,15 @@ module emr_demod #(
   logic [63:0]  frame_data;
   logic         overrun_event;
   logic         irq_request;
+  logic [7:0]   version;
+
+  // The ID register's version field comes from tie cells, one a bit, so
+  // that a metal-only change can set it.
+  emr_version_tie #(
+    .VALUE (8'h01)
+  ) u_version (
+    .version (version)
+  );
 
   emr_registers #(
     .BINS (BINS)
@@ -219,7 +228,8 @@ module emr_demod #(
     .frame_write         (frame_write),
     .frame_index         (frame_index),
     .frame_data          (frame_data[49:2]),
-    .irq_request         (irq_request)
+    .irq_request         (irq_request),
+    .version             (version)
   );
 
   // SEQUENCER

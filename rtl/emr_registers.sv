@@ -56,7 +56,10 @@ module emr_registers #(
   input  logic         frame_write,
   input  logic         frame_index,
   input  logic [49:2]  frame_data,           // fields of records A and B
-  output logic         irq_request
+  output logic         irq_request,
+
+  // ID
+  input  logic [7:0]   version               // from its tie cells
 );
 
   // Word offsets
@@ -433,7 +436,7 @@ module emr_registers #(
   always_comb begin
     read_value = 32'd0;
     case (word)
-      REG_ID:            read_value = {16'hE3D1, 8'h01, 8'(BINS)};
+      REG_ID:            read_value = {16'hE3D1, version, 8'(BINS)};
       REG_STATUS:        read_value = {26'd0, active_mode, resync, frame_busy, apply_pending, active_mode != 2'd0};
       REG_IRQ_STATUS:    read_value = {28'd0, irq_status};
       REG_IRQ_ENABLE:    read_value = {28'd0, irq_enable};

@@ -156,7 +156,7 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
   || { echo "covering-selftest: FAIL, design.json gives no RTL files"; exit 1; }
 bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-models=(scripts/scan_shift_gate.v "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+models=(scripts/scan_shift_gate.v scripts/tie_cells.v "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 

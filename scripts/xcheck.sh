@@ -32,7 +32,7 @@ done
 # Icarus from all-X state, with the kit's functional SRAM models and an own
 # model of the clock gate cell.
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" "${files[@]}" tb/xcheck_tb.sv \
-  scripts/scan_shift_gate.v "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  scripts/scan_shift_gate.v scripts/tie_cells.v "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$out/compile.log" 2>&1
 if [ $? -ne 0 ] || [ ! -f "$out/xcheck.vvp" ]; then
