@@ -6,12 +6,13 @@ BACKEND_TCL := flow/setup.tcl flow/corners.tcl
 VIEWS := $(FLOW_OUT)/views
 SELFTEST := $(FLOW_OUT)/selftest
 
-.PHONY: scan cts route finish views backend-checks backend-selftests \
+.PHONY: scan spares cts route finish views backend-checks backend-selftests \
   clock-report hold-buffers gated-flops check-topmetal utilization enable-tree \
   selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
   selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty
 
 scan: $(FLOW_OUT)/scan.odb
+spares: $(FLOW_OUT)/spares.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
 finish: $(FLOW_OUT)/final.gds
@@ -28,7 +29,13 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place.odb flow/scan.tcl $(BACKEND_TCL) $(SDC_F
 	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
 	@cat $(FLOW_OUT)/reports/scan.txt
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/scan.odb flow/cts.tcl flow/clocks.tcl flow/fanout.tcl $(BACKEND_TCL) $(SDC_FILE)
+# Spare clusters in free sites after the logic's detailed placement, before
+# the tree.
+$(FLOW_OUT)/spares.odb: $(FLOW_OUT)/scan.odb flow/spares.tcl flow/clocks.tcl $(BACKEND_TCL)
+	$(call run_stage,spares,$(OPENROAD) flow/spares.tcl)
+	@head -1 $(FLOW_OUT)/reports/spares.txt
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/spares.odb flow/cts.tcl flow/clocks.tcl flow/fanout.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
 	  $(FLOW_OUT)/reports/cts_timing.txt

@@ -394,7 +394,7 @@ proc is_full_rate {net} {
 # Registers that hang alone on a net which also reaches gates would each get
 # a delay chain of their own (run r12: 90 registers, 344 chain cells, 18 of
 # them at full rate with 83 cells that took 0.39 mW of coarse search's
-# 3.90). Neighbours on the same net, at most 8 and within 80 um of each
+# 3.90). Neighbours on the same net, at most the fanout limit and within 80 um of each
 # other, share one chain instead: a buf_2 at their centre drives them from a
 # net of their own, and the chain goes in front of its input. Full-rate
 # registers may share across the trunk's nets, which reach them within a
@@ -435,7 +435,7 @@ proc group_pin_branches {branches handle} {
       set ny0 [expr {min($y0, $y)}]
       set nx1 [expr {max($x1, $x)}]
       set ny1 [expr {max($y1, $y)}]
-      if {[llength $items] < 8 && $nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+      if {[llength $items] < $::fanout_limit && $nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
         lappend items [list $key $members $x $y]
         lset list $index [list $items $nx0 $ny0 $nx1 $ny1]
         set placed 1
@@ -846,7 +846,7 @@ proc split_gate_sides {report {minimum 4}} {
 # brought back by the cells of its own branch:
 # - late: a balance cell above it (branch_delay_*) goes, where every register
 #   below that cell stays within the band; then the leaf net's registers move
-#   up to the net above, where that net then drives at most 8 pins and the
+#   up to the net above, where that net then stays within the fanout limit and the
 #   leaf's driver is a tree buffer (never a gate or an SRAM tap). Where the
 #   joined net would span more than 250 um, the leaf's driver is fed from
 #   the net above its parent instead, so its loads keep their short net
@@ -1001,7 +1001,7 @@ proc trim_branch_skew {report {half 0.35}} {
       set input [$cell findITerm [expr {[$cell findITerm A] ne "NULL" ? "A" : "CLK"}]]
       if {$input eq "NULL"} break
       set above [$input getNet]
-      if {[string match {branch_delay_*} [$cell getName]] && [sink_count $above] - 1 + [sink_count $net] <= 8} {
+      if {[string match {branch_delay_*} [$cell getName]] && [sink_count $above] - 1 + [sink_count $net] <= $::fanout_limit} {
         set delay [cell_delay $cell]
         set below [registers_below $cell $arrivals]
         set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
@@ -1029,7 +1029,7 @@ proc trim_branch_skew {report {half 0.35}} {
       set cell [$driver getInst]
       if {![string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sram_tap_*} [$cell getName]]} break
       set above [[$cell findITerm A] getNet]
-      if {[llength [$above getBTerms]] || [sink_count $above] - 1 + [sink_count $net] > 8} break
+      if {[llength [$above getBTerms]] || [sink_count $above] - 1 + [sink_count $net] > $::fanout_limit} break
       set delay [cell_delay $cell]
       set below [registers_below $cell $arrivals]
       set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $arrivals $pin}]]
@@ -1040,7 +1040,7 @@ proc trim_branch_skew {report {half 0.35}} {
         set parent [$parent getInst]
         if {![string match {sg13g2_buf_*} [[$parent getMaster] getName]] || [string match {sram_tap_*} [$parent getName]]} break
         set grand [[$parent findITerm A] getNet]
-        if {[llength [$grand getBTerms]] || [sink_count $grand] + 1 > 8} break
+        if {[llength [$grand getBTerms]] || [sink_count $grand] + 1 > $::fanout_limit} break
         set delay [cell_delay $parent]
         if {$earliest - $delay < $low} break
         foreach wired [list $above $grand] {
@@ -1314,7 +1314,7 @@ proc new_clock_cell {master name x y input} {
   return $output
 }
 
-# A spine: the sinks below a net, in groups of at most 8 (gates no wider
+# A spine: the sinks below a net, in groups within the fanout limit (gates no wider
 # than 150 um), each behind a buf_4 at its centre, fed from the nearest of a row
 # of buf_4 repeaters, 300 um apart, that runs from the net's driver to the
 # farthest group, along y first and then x.
@@ -1421,7 +1421,7 @@ proc rebuild_full_rate {report} {
   set port_net [root_net core_clk]
 
   # Entry: the pin net drives the free-running branch's buffer and one
-  # buf_2 for each group of at most 8 gates.
+  # buf_2 for each group of gates within the fanout limit.
   lassign [tree_below $port_net] cells sinks
   set nets [destroy_tree_cells $cells]
   set gates {}

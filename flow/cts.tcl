@@ -3,7 +3,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/fanout.tcl
 
-load_corners $flow_out/scan.odb
+load_corners $flow_out/spares.odb
 set_parasitics_model
 read_constraints flow
 set block [ord::get_db_block]
@@ -86,9 +86,9 @@ split_gate_sides $reports/cts_sides.txt
 detailed_placement
 
 # TREES
-# IHP's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold
-# at most 8 sinks, and a net that still drives more after the tree is split
-# below by location. Buffers 250 um apart gave 0.4 ns less insertion delay
+# IHP's Liberty allows a fanout of 8 on clock nets too. Leaf clusters hold
+# at most 7 sinks, so that each leaf keeps a load free for a spare flop, and
+# a net that still drives more after the tree is split below by location. Buffers 250 um apart gave 0.4 ns less insertion delay
 # than 100 um, with a fifth fewer tree cells, but left root buffers driving
 # 32 pins; 200 um is kept. The strongest buffer is buf_8: the buf_16 trunk
 # of the earlier runs ran at full rate above the root gates and took 2.7 mW
@@ -100,7 +100,7 @@ clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
-  -sink_clustering_size 8 \
+  -sink_clustering_size $fanout_limit \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 \
   -repair_clock_nets \

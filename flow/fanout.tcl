@@ -1,10 +1,13 @@
 # FANOUT TREES
 # Buffer trees built by location: for the synchronized resets, which reach
-# every flop, and for clock nets over the kit's fanout limit of 8. The
+# every flop, and for clock nets over the fanout limit. The
 # resizer's own fanout repair strings weak buffers one after another (seven
 # buf_1 in a row on the core reset), which missed recovery by 1.3 ns.
 
-set fanout_limit 8
+# Every tree net keeps one load free under the kit's limit of 8, so that a
+# spare flop joined by a metal-only change stays within it on its clock leaf
+# and its reset net.
+set fanout_limit 7
 
 # Items {object x y} split into groups of at most $size, and no wider or
 # taller than $span (in database units, 0 for no bound), by halving along the

@@ -17,7 +17,7 @@ set root_gates [place_root_gates]
 # RESET TREES
 # The synchronized resets reach nearly every flop, and the clock gates' test
 # enables, which open the gates during reset, reach every gate. Each gets a
-# tree by location, eight pins a buffer, before repair, whose own fanout
+# tree by location, seven pins a buffer, before repair, whose own fanout
 # repair strings weak buffers one after another. The test enables run from
 # the late-clocked synchronizer to gates clocked 2 ns earlier, so their
 # tree is held to short nets (buf_8 groups within 200 um, then 600 um).

@@ -81,8 +81,37 @@ proc check_constrained {stage} {
   set handle [open $reports/${stage}_check_setup.txt w]
   puts -nonewline $handle $log
   close $handle
-  puts -nonewline $log
-  if {[regexp {Warning} $log]} {
+
+  # Spare flops have their clocks tied low until an ECO uses them, so their
+  # pins are set apart by name. A warning passes only when every pin that it
+  # lists is a spare's; one that lists no pins fails.
+  set blocks {}
+  foreach line [split $log "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s+(\S+)$} $line -> pin] && [llength $blocks]} {
+      set last [lindex $blocks end]
+      lset blocks end [list [lindex $last 0] [concat [lindex $last 1] [list $pin]]]
+    } else {
+      lappend blocks [list $line {}]
+    }
+  }
+  set failures {}
+  set spares 0
+  foreach entry $blocks {
+    lassign $entry header pins
+    set others [lmap pin $pins {expr {[string match spare_* $pin] ? [continue] : $pin}}]
+    incr spares [expr {[llength $pins] - [llength $others]}]
+    if {![llength $pins] || [llength $others]} {
+      lappend failures "$header [lrange $others 0 4]"
+    }
+  }
+  set summary "spare pins set apart: $spares"
+  set handle [open $reports/${stage}_check_setup.txt a]
+  puts $handle $summary
+  close $handle
+  puts $summary
+  if {[llength $failures]} {
+    puts [join $failures "\n"]
     fail "check_setup is not clean at $stage (see reports/${stage}_check_setup.txt)"
   }
 }
@@ -197,7 +226,47 @@ proc check_grid {} {
 
 proc save_stage {stage} {
   global flow_out
+  check_spares $stage
   write_db $flow_out/$stage.odb
+}
+
+# SPARE CELLS
+# Every cell named spare_* is a spare of the metal-only ECO path. The spares
+# stage records how many of each master it placed, and every later stage
+# must still hold each of them, unmoved and of its master, before it saves.
+proc spare_census {} {
+  set census {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    dict set census [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+  return $census
+}
+
+proc record_spares {} {
+  odb::dbStringProperty_create [ord::get_db_block] spare_cells [spare_census]
+}
+
+proc check_spares {stage} {
+  set recorded [odb::dbStringProperty_find [ord::get_db_block] spare_cells]
+  if {$recorded eq "NULL"} return
+  set expected [$recorded getValue]
+  set found [spare_census]
+  set missing {}
+  set changed {}
+  dict for {name entry} $expected {
+    if {![dict exists $found $name]} {
+      lappend missing $name
+    } elseif {[dict get $found $name] ne $entry} {
+      lappend changed $name
+    }
+  }
+  if {[llength $missing] || [llength $changed] || [dict size $found] != [dict size $expected]} {
+    fail "spare cells at $stage: [llength $missing] missing ([lrange $missing 0 4]),\
+      [llength $changed] moved or resized ([lrange $changed 0 4]), [dict size $found] of [dict size $expected] present"
+  }
+  puts "spare cells at $stage: all [dict size $expected] in place"
 }
 
 # NET NAMES
