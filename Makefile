@@ -24,7 +24,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan pdn global_place place picture flow-ci \
-  check-sdc check-floorplan check-floorplan-selftest clean-flow \
+  check-sdc check-floorplan check-floorplan-selftest check-spares check-spares-selftest clean-flow \
   bench ci early signoff handoff
 
 all: place
@@ -92,6 +92,33 @@ check-floorplan-selftest: $(FLOW_OUT)/floorplan.odb
 	@grep "^MISS" $(FLOW_OUT)/selftest/rotated.log
 	@echo "selftest: the check rejects the rotated macro"
 
+# With the spares in place: the constrained check in both modes and the
+# floorplan and chain check, on the database of the spares stage.
+check-spares: $(FLOW_OUT)/spares.odb
+	$(call run_stage,check_sdc_spares_func,CHECK_STAGE=spares CHECK_MODE=func $(OPENROAD) flow/check_sdc.tcl)
+	$(call run_stage,check_sdc_spares_shift,CHECK_STAGE=spares CHECK_MODE=shift $(OPENROAD) flow/check_sdc.tcl)
+	CHECK_STAGE=spares CHECK_DESIGN=$(FLOW_OUT)/spares.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Both checks must still reject a functional flop that is unclocked and out
+# of its chain beside the spares, which they set apart by name.
+check-spares-selftest: $(FLOW_OUT)/spares.odb
+	@mkdir -p $(FLOW_OUT)/selftest/unchained/reports
+	CHECK_INPUT=$(FLOW_OUT)/spares.odb SELFTEST_OUTPUT=$(FLOW_OUT)/selftest/unchained/spares.odb \
+	  $(OPENROAD) scripts/selftest/unchained_flop.tcl > $(FLOW_OUT)/selftest/unchained_plant.log 2>&1 \
+	  || { tail -5 $(FLOW_OUT)/selftest/unchained_plant.log; exit 1; }
+	@grep "^planted" $(FLOW_OUT)/selftest/unchained_plant.log
+	@if FLOW_OUT=$(FLOW_OUT)/selftest/unchained CHECK_STAGE=spares CHECK_MODE=func $(OPENROAD) flow/check_sdc.tcl \
+	  > $(FLOW_OUT)/selftest/unchained_sdc.log 2>&1; then \
+	  echo "selftest: the constrained check passed an unclocked flop"; exit 1; fi
+	@grep -q "unclocked" $(FLOW_OUT)/selftest/unchained_sdc.log \
+	  || { tail -8 $(FLOW_OUT)/selftest/unchained_sdc.log; echo "selftest: the constrained check failed, but not on the clock"; exit 1; }
+	@if CHECK_STAGE=spares CHECK_DESIGN=$(FLOW_OUT)/selftest/unchained/spares.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_OUT)/selftest/unchained_floorplan.log 2>&1; then \
+	  echo "selftest: the floorplan check passed an unchained flop"; exit 1; fi
+	@grep "MISS: 1 scan flops are on no chain" $(FLOW_OUT)/selftest/unchained_floorplan.log \
+	  || { tail -8 $(FLOW_OUT)/selftest/unchained_floorplan.log; echo "selftest: the floorplan check missed the unchained flop"; exit 1; }
+	@echo "selftest: both checks reject an unclocked, unchained flop beside the spares"
+
 clean-flow:
 	rm -rf $(FLOW_OUT)
 
@@ -116,12 +143,14 @@ early: $(FLOW_OUT)/global_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # CI: the function checks, the flow through global placement with its own
-# checks, the covering proof, the test-enable check, and the early
-# constraint check on the placed database.
+# checks, the spares stage with its checks, the covering proof, the
+# test-enable check, and the early constraint check on the placed database.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-spares
+	$(MAKE) check-spares-selftest
 	$(MAKE) prove-covering
 	$(MAKE) test-enable
 	$(MAKE) early

@@ -217,8 +217,9 @@ if {[array size macro] == 8} {
     } else {
       pass "macro $role halo covered"
     }
-    # Global placement may still overlap the blockages; legal placement may not.
-    if {$stage ne "place"} continue
+    # Global placement may still overlap the blockages; legal placement may
+    # not, and neither may the spare cells placed after it.
+    if {$stage ni {place spares}} continue
     set intruders 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -357,8 +358,14 @@ proc input_pins {inst} {
   return $inputs
 }
 
+# Spare flops join no chain until a metal-only change uses one, and are set
+# apart by their name alone.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_scan_flop {inst} {
-  return [expr {[$inst findITerm SCD] ne "NULL"}]
+  return [expr {[$inst findITerm SCD] ne "NULL" && ![is_spare $inst]}]
 }
 
 proc clock_source {inst} {
@@ -530,6 +537,13 @@ if {$stitched == 0} {
   if {$unchained} {
     miss "$unchained scan flops are on no chain"
   }
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [$inst findITerm SCD] ne "NULL"} {
+      incr spare_flops
+    }
+  }
+  pass "[llength $scan_flops] scan flops, $spare_flops spare flops set apart"
 }
 
 # VERDICT

@@ -36,8 +36,8 @@ power-ratios: $(CHECK_CELLS)
 # SELF-TESTS
 # Each check must reject a copy with one fault planted in it.
 
-# Two flops of chain 2 trade scan inputs, and in another copy the scan-mode
-# gate of fe_tx_en is opened.
+# Two flops of chain 2 trade scan inputs, in another copy the scan-mode gate
+# of fe_tx_en is opened, and in a third one flop is left out of chain 3.
 selftest-scan-shift: $(CHECK_CELLS)
 	@mkdir -p $(CHECKS_OUT)/selftest_swapped $(CHECKS_OUT)/selftest_ungated
 	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/scan_shift bash scripts/scan_shift.sh plant \
@@ -54,7 +54,15 @@ selftest-scan-shift: $(CHECK_CELLS)
 	  echo "selftest: scan-shift passed the ungated fe_tx_en"; exit 1; fi
 	@grep -m1 "high in scan mode: fe_tx_en" $(CHECKS_OUT)/selftest_ungated/check.log \
 	  || { tail -20 $(CHECKS_OUT)/selftest_ungated/check.log; echo "selftest: the simulation missed fe_tx_en"; exit 1; }
-	@echo "selftest: scan-shift rejects a swapped chain and an ungated fe_tx_en"
+	@mkdir -p $(CHECKS_OUT)/selftest_unchained
+	$(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/scan_shift bash scripts/scan_shift.sh plant-unchained \
+	  $(CHECKS_OUT)/selftest_unchained/netlist.v
+	@if $(CHECK_ENV) CHECK_OUT=$(CHECKS_OUT)/selftest_unchained bash scripts/scan_shift.sh check \
+	  $(CHECKS_OUT)/selftest_unchained/netlist.v > $(CHECKS_OUT)/selftest_unchained/check.log 2>&1; then \
+	  echo "selftest: scan-shift passed the unchained flop"; exit 1; fi
+	@grep "MISS: 1 scan flops are in no chain" $(CHECKS_OUT)/selftest_unchained/check.log \
+	  || { tail -20 $(CHECKS_OUT)/selftest_unchained/check.log; echo "selftest: the trace missed the unchained flop"; exit 1; }
+	@echo "selftest: scan-shift rejects a swapped chain, an ungated fe_tx_en and an unchained flop beside the spares"
 
 # s_axi_awready loses its reset, so it holds X while the AXI side idles.
 selftest-xcheck:

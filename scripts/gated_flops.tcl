@@ -39,9 +39,16 @@ proc clock_source {net} {
   return undriven
 }
 
+# Spare flops are counted apart by their name: their clocks are tied low
+# until a metal-only change uses one, so they are neither gated nor free.
 set counts {gate 0 port 0 logic 0 undriven 0}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    incr spares
+    continue
+  }
   if {[$master isBlock] || [string match {sg13g2_*lgcp_*} [$master getName]]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || ([$inst findITerm Q] eq "NULL" && [$inst findITerm Q_N] eq "NULL")} continue
@@ -57,6 +64,7 @@ set handle [open $reports/gated_flops.txt w]
 puts $handle "netlist $netlist"
 puts $handle [format "flops %d, behind a clock gate %d, from a clock port %d, from other logic %d, undriven %d" \
   $flops [dict get $counts gate] [dict get $counts port] [dict get $counts logic] [dict get $counts undriven]]
+puts $handle [format "spare flops, clock tied low, not counted: %d" $spares]
 puts $handle [format "gated share %.1f%%, at least 90%% required" $share]
 set passed [expr {$share >= 90.0}]
 puts $handle [expr {$passed ? "PASS" : "FAIL: under 90% of the flops are gated"}]

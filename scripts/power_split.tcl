@@ -241,6 +241,17 @@ foreach name [dict keys $class] {
   }
 }
 
+# SPARES
+# The spare clusters wait for a metal-only change with their inputs tied, so
+# they draw leakage only. They are a class of their own, found by name alone.
+foreach inst $cells {
+  set name [get_full_name $inst]
+  if {[string match spare_* $name] && ![dict exists $class $name]} {
+    dict set class $name spare
+    dict set reason $name "spare cell, inputs tied"
+  }
+}
+
 # Every clock gate and flop must have been reached, and every cell named
 # like a tree cell must sit on a traced clock net.
 foreach inst $cells {
@@ -639,7 +650,7 @@ foreach name $units {
   lappend rows "  $name" data.$name
 }
 lappend rows "  hold buffers" other.hold "  repair buffers" other.repair "  port buffers" other.port \
-  "  reset and test-enable trees" other.tree "  antenna diodes" other.antenna "  unattributed" other.unattributed \
+  "  reset and test-enable trees" other.tree "  antenna diodes" other.antenna "  spare cells" other.spare "  unattributed" other.unattributed \
   "4 leakage, all standard cells" leakage
 set coarse_cells [dict get $results coarse cells]
 puts $handle ""

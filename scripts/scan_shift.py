@@ -25,6 +25,12 @@ def is_scan_flop(pins):
     return "SCD" in pins and "SCE" in pins
 
 
+# Spare flops wait, tied, for a metal-only change and join no chain. They are
+# set apart by their name alone.
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 # NETLIST
 # Every instance is kept with its pin connections. Assigns are aliases, each
 # joined to the net it copies.
@@ -139,7 +145,8 @@ def command_trace(netlist, report, lengths_file):
     chains, error = trace(instances, alias)
     if error:
         problems.append(error)
-    flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
+    flops = sum(1 for name, (cell, pins) in instances.items() if is_scan_flop(pins) and not is_spare(name))
+    spares = sum(1 for name, (cell, pins) in instances.items() if is_scan_flop(pins) and is_spare(name))
     print("%-5s %8s %8s %5s  %s" % ("chain", "report", "traced", "flips", "first / last flop"))
     for k in range(CHAINS):
         length = expected.get(k, (0, "", ""))
@@ -158,7 +165,7 @@ def command_trace(netlist, report, lengths_file):
             problems.append("chain %d runs from %s to %s, the report says %s to %s" % (
                 k, chain[0], chain[-1], unescape(length[1]), unescape(length[2])))
     in_chains = sum(len(chain) for chain, flips in chains)
-    print("scan flops %d, in chains %d" % (flops, in_chains))
+    print("scan flops %d, in chains %d, spare flops set apart %d" % (flops, in_chains, spares))
     if not error and in_chains != flops:
         problems.append("%d scan flops are in no chain" % (flops - in_chains))
 
@@ -198,6 +205,37 @@ def command_plant(netlist, output):
     with open(output, "w") as handle:
         handle.write(text)
     print("swapped the scan inputs of %s and %s (chain 2, places 20 and 30)" % (first, second))
+    return 0
+
+
+# A flop in the middle of chain 3 is left out of it: the next flop takes its
+# scan input from the flop before, and the flop left out shifts from a
+# constant. It keeps its own name, so the spares' exception cannot cover it.
+def command_plant_unchained(netlist, output):
+    instances, alias = read_netlist(netlist)
+    chains, error = trace(instances, alias)
+    if error or len(chains) < 4 or len(chains[3][0]) < 40:
+        print("cannot plant: %s" % (error or "chain 3 is too short"))
+        return 1
+    before, dropped, after = chains[3][0][19:22]
+    with open(netlist) as handle:
+        text = handle.read()
+    scd = re.compile(r"\.SCD\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    spans = {}
+    for name in (dropped, after):
+        match = re.search(r"(?<![\w$\\])" + re.escape("\\" + name if re.search(r"[^\w$]", name) else name) +
+                          r"\s*\(", text)
+        end = text.index(";", match.start())
+        found = scd.search(text, match.start(), end)
+        spans[name] = (found.start(1), found.end(1), found.group(1))
+    dropped_start, dropped_end, dropped_net = spans[dropped]
+    after_start, after_end, after_net = spans[after]
+    edits = sorted([(dropped_start, dropped_end, "1'b0"), (after_start, after_end, dropped_net)], reverse=True)
+    for start, end, replacement in edits:
+        text = text[:start] + replacement + text[end:]
+    with open(output, "w") as handle:
+        handle.write(text)
+    print("left %s out of chain 3 (place 20): %s now follows %s" % (dropped, after, before))
     return 0
 
 
@@ -256,6 +294,8 @@ if __name__ == "__main__":
         sys.exit(command_trace(*sys.argv[2:]))
     if len(sys.argv) == 4 and sys.argv[1] == "plant":
         sys.exit(command_plant(*sys.argv[2:]))
+    if len(sys.argv) == 4 and sys.argv[1] == "plant-unchained":
+        sys.exit(command_plant_unchained(*sys.argv[2:]))
     if len(sys.argv) == 4 and sys.argv[1] == "plant-hold":
         sys.exit(command_plant_hold(*sys.argv[2:]))
     print("usage: scan_shift.py trace NETLIST REPORT LENGTHS | plant NETLIST OUTPUT | plant-hold NETLIST OUTPUT")

@@ -9,8 +9,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mode=${1:-check}
 mkdir -p "$out"
 case $mode in
-  check | plant | plant-hold) ;;
-  *) echo "usage: scan_shift.sh check [NETLIST] | plant OUTPUT | plant-hold OUTPUT"; exit 2 ;;
+  check | plant | plant-hold | plant-unchained) ;;
+  *) echo "usage: scan_shift.sh check [NETLIST] | plant OUTPUT | plant-hold OUTPUT | plant-unchained OUTPUT"; exit 2 ;;
 esac
 
 fail() {
