@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
 # The new tie cells stand at their loads' places, which are not chosen yet,
 # so they are left unplaced for the placer. The version field's tie cells
 # stay as synthesis named them, one a bit, since a metal-only change re-ties
-# them by name.
+# them by name. They are held only through the tie repair, since the supply
+# connection skips a dont_touch cell.
 set version_ties [get_cells -quiet {u_version.g_bit*}]
 if {[llength $version_ties] != 8} {
   fail "found [llength $version_ties] version tie cells, expected 8"
@@ -54,6 +55,7 @@ if {[llength $version_ties] != 8} {
 set_dont_touch $version_ties
 repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+unset_dont_touch $version_ties
 foreach inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus UNPLACED
