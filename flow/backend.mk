@@ -56,6 +56,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flo
 
 # The final database, DEF, netlist, parasitics, GDS and layout picture.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/clocks.tcl flow/stream_gds.py flow/layout_picture.py \
+  flow/layout_image.py \
   $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	@cat $(FLOW_OUT)/reports/final_timing.txt

@@ -62,3 +62,7 @@ if {[catch {exec $python $flow_dir/layout_picture.py $flow_out/final.gds $flow_o
   fail "drawing the layout picture: $message"
 }
 puts $message
+if {[catch {exec $python $flow_dir/layout_image.py $flow_out/final.def $flow_out/final_spares.png spares} message]} {
+  fail "drawing the spare clusters: $message"
+}
+puts $message

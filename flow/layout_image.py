@@ -1,10 +1,12 @@
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+mark_spares = sys.argv[3:] == ["spares"]
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 sram_lef = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 
@@ -34,6 +36,31 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 layout = view.active_cellview().layout()
 
+# SPARE CLUSTERS
+# A square of 30 um at the centre of each spare cluster's cells, on a layer
+# of its own.
+if mark_spares:
+    clusters = {}
+    component = re.compile(r"^\s*-\s+(spare_\d+_\d+)_\S+\s+\S+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = 1000
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = component.match(line)
+            if match:
+                clusters.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3))))
+    if not clusters:
+        sys.exit(f"no spare cells in {def_file}")
+    top = layout.top_cell()
+    marks = layout.layer(db.LayerInfo(1002, 0, "SPARES"))
+    half = int(15 * layout.dbu ** -1)
+    for points in clusters.values():
+        x = int(sum(p[0] for p in points) / len(points) * layout.dbu ** -1 / units)
+        y = int(sum(p[1] for p in points) / len(points) * layout.dbu ** -1 / units)
+        top.shapes(marks).insert(db.Box(x - half, y - half, x + half, y + half))
+    print(f"marked {len(clusters)} spare clusters")
+
 # Cell and macro outlines, halos, supply straps and pins, bottom to top.
 styles = [
     ("Metal4.OBS", "#c8c8c8", 0),
@@ -43,6 +70,7 @@ styles = [
     ("TopMetal1", "#c0392b", 1),
     ("Metal2.PIN", "#000000", 0),
     ("Metal3.PIN", "#000000", 0),
+    ("SPARES", "#d62728", 0),
 ]
 view.clear_layers()
 names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
