@@ -49,6 +49,38 @@ report_design_area > $reports/final_area.txt
 report_cell_usage -file $reports/final_cells.txt
 report_root_enables $reports/final_root_enables.txt
 
+# FREE LOADS
+# Loads on each net that drives flop clock pins or resets, which must leave
+# one free under the kit's limit of 8 for a spare flop.
+set load_counts {}
+foreach net [$block getNets] {
+  set kind ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[string match spare_* [[$iterm getInst] getName]]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      set kind clock
+    } elseif {$pin eq "RESET_B" && $kind eq ""} {
+      set kind reset
+    }
+  }
+  if {$kind ne ""} {
+    dict lappend load_counts $kind $loads
+  }
+}
+set handle [open $reports/final_free_loads.txt w]
+foreach kind {clock reset} {
+  set counts [expr {[dict exists $load_counts $kind] ? [dict get $load_counts $kind] : {}}]
+  set full [llength [lmap count $counts {expr {$count >= 8 ? $count : [continue]}}]]
+  puts $handle [format "%-5s leaf nets %5d, most loads %d, nets without a free load %d" $kind [llength $counts] \
+    [tcl::mathfunc::max 0 {*}$counts] $full]
+}
+close $handle
+puts [read [open $reports/final_free_loads.txt]]
+
 # GDS
 # The stream holds the final database's cells, wires and vias, with the
 # cells' and the SRAMs' own layouts merged in.
