@@ -233,6 +233,13 @@ An error counted in the cycle of the clearing write leaves the count at 1.
 RESULT_POS and RESULT_PEN copy the fields of the latest frame records, so
 they read 0 after a pen-absent frame.
 
+The version field ID[15:8] reads 0x01 in this release. Each of its bits is
+driven by a tie cell of its own (``u_version.g_bit[n].g_tie.u_tie``, high
+for bit 0 and low for bits 1 to 7), and the read logic treats the bits as
+signals. A metal-only change sets a bit by moving the loads of its net
+``u_registers.version[n]`` to a tie of the other value, such as a spare
+cluster's ``tiehi0`` or ``tielo0`` (doc/integration.rst, Spare cells).
+
 SB windows
 ~~~~~~~~~~
 

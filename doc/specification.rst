@@ -748,6 +748,12 @@ named in its commit. Changes since the freeze:
   t11, where coarse search met 15% by 0.02% and the front end's eleven
   free-running registers took about 0.03 mW at full rate
   (``runs/r17_short_clock.rst``). Review: finding Q5.
+* Release 1.2: the ID register's version field comes from
+  ``u_version`` (``rtl/emr_version_tie.sv``), one tie cell a bit, in place
+  of a constant that synthesis folded into the read multiplexer. Its value
+  stays 0x01. Reason: the release 1.2 plan, under which a fix found after
+  the base layers are made must be able to set the version in metal alone.
+  Review: the release 1.2 rows in ``doc/design_review.rst``.
 
 =========================  ===============================================  ===========  ===================
 row, south to north        macros, west to east                             orientation  pins face
