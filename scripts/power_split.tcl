@@ -77,7 +77,9 @@ foreach line $report {
     set partial $count
   } elseif {[regexp {^ (\S+)$} $line -> pin_name] && $unannotated >= 0} {
     set pin [get_pins -quiet $pin_name]
-    if {$pin ne ""} {
+    if {$pin ne "" && [$pin net] eq "NULL"} {
+      set net ""
+    } elseif {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
     } elseif {[get_ports -quiet $pin_name] ne ""} {
       set net [get_nets -quiet $pin_name]
