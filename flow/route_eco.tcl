@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/fanout.tcl
 source [file dirname [info script]]/routing.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
