@@ -41,7 +41,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/spares.odb flow/cts.tcl flow/clocks.tcl flow/fa
 	  $(FLOW_OUT)/reports/cts_timing.txt
 
 # First routes, then two rounds of extraction and repair on it.
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flow/routing.tcl flow/extract.tcl \
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flow/routing.tcl flow/extract.tcl flow/fanout.tcl \
   flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_first_summary.txt
