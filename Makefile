@@ -144,7 +144,8 @@ early: $(FLOW_OUT)/global_place.odb
 
 # CI: the function checks, the flow through global placement with its own
 # checks, the spares stage with its checks, the covering proof, the
-# test-enable check, and the early constraint check on the placed database.
+# covering assertions from random starts, the test-enable check, and the
+# early constraint check on the placed database.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
@@ -152,6 +153,7 @@ ci:
 	$(MAKE) check-spares
 	$(MAKE) check-spares-selftest
 	$(MAKE) prove-covering
+	$(MAKE) covering-random-start
 	$(MAKE) test-enable
 	$(MAKE) early
 

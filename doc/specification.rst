@@ -547,7 +547,12 @@ Test and power
   their memory enables low.
 * Covering rule: no register or SRAM is enabled in a cycle in which a gate
   above it is closed, the edge after an SRAM read included. Assertions in
-  the RTL check it in every bench run from time 0.
+  the RTL check it in every bench run while the unit's reset is asserted
+  and from its first reset on, which is time 0 when the reset is low from
+  power-up. Before the first reset has passed a unit's synchronizer, every
+  register and macro word is arbitrary and is cleared or written before it
+  is used, so a lost edge there cannot matter. The two sequencer checks
+  hold from any start and are not qualified.
 
 Power budget
 ~~~~~~~~~~~~

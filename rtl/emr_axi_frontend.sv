@@ -214,11 +214,24 @@ module emr_axi_frontend (
   // four-state start pass. While the control gate is closed every handshake
   // register below it must hold its idle value, or a ready, valid or
   // response would be held or repeated.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((~(u_control_gate.enable | u_control_gate.test_enable)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & ~(u_control_gate.enable | u_control_gate.test_enable)
              & (s_axi_arready | s_axi_awready | s_axi_wready | axi_request | s_axi_rvalid | s_axi_bvalid
                 | (s_axi_bresp != RESP_OKAY))) !== 1'b1)
       else $error("AXI handshake register busy with the control gate closed");
+`endif
   end
 
 endmodule

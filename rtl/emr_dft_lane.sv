@@ -531,32 +531,45 @@ module emr_dft_lane #(
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass. access_valid marks the cycle after a port A read.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register and
+  // macro word is arbitrary and is cleared or written before it is used, so the
+  // checks wait for it. Synthesis skips the checks and their flags, because
+  // even an unread new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_issue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_issue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane issue gate open under the closed root gate");
-    assert ((u_period_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_period_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane period gate open under the closed root gate");
-    assert ((u_access_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_access_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane access gate open under the closed root gate");
-    assert ((u_read_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_read_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane read gate open under the closed root gate");
-    assert ((u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane difference gate open under the closed root gate");
-    assert ((u_twiddle_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_twiddle_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane twiddle gate open under the closed root gate");
-    assert ((u_product_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_product_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane product gate open under the closed root gate");
-    assert ((u_sum_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_sum_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("lane sum gate open under the closed root gate");
 
-    assert (((u_state_re.read_enable | u_state_im.read_enable)
+    assert ((state_known & (u_state_re.read_enable | u_state_im.read_enable)
              & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("state macro read with the lane root gate closed");
-    assert (((u_state_re.write_enable | u_state_im.write_enable)
+    assert ((state_known & (u_state_re.write_enable | u_state_im.write_enable)
              & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("state macro write with the lane root gate closed");
-    assert ((access_valid & ~(u_read_gate.enable | u_read_gate.test_enable)) !== 1'b1)
+    assert ((state_known & access_valid & ~(u_read_gate.enable | u_read_gate.test_enable)) !== 1'b1)
       else $error("state read data edge removed by the read gate");
+`endif
   end
 
 endmodule

@@ -249,6 +249,13 @@ module emr_ingress (
   // four-state start pass. Both delay-line macros share their enable, write
   // and address nets. The two flops below serve the checks alone, read
   // nothing across a module boundary, and synthesis drops them unread.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register and
+  // macro word is arbitrary and is cleared or written before it is used, so the
+  // checks wait for it. A read issued in reset is not checked, because the
+  // old-sample registers must keep their reset value after it. Synthesis skips
+  // the checks and their flags, because even an unread new signal changes the
+  // mapped netlist.
   logic delay_read;         // delay-line read at the last edge
   logic delay_read_upper;   // of the upper word, for old_high
 
@@ -256,24 +263,38 @@ module emr_ingress (
     delay_read       <= delay_enable & ~delay_write;
     delay_read_upper <= delay_half;
 
-    assert ((u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress sample gate open under the closed root gate");
-    assert ((u_control_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress control gate open under the closed root gate");
-    assert ((u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress difference gate open under the closed root gate");
-    assert ((u_delay_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress delay gate open under the closed root gate");
-    assert ((u_old_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress old_low gate open under the closed root gate");
-    assert ((u_old_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("ingress old_high gate open under the closed root gate");
+`ifndef SYNTHESIS
+    begin
+      logic reset_seen = 1'b0;  // reset asserted since power-up
+      logic reset_last;         // reset asserted at the last edge
+      logic state_known;        // in reset, or reset since power-up
 
-    assert (((u_delay0.enable | u_delay1.enable) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
-      else $error("delay-line access with the ingress root gate closed");
-    assert ((delay_read & ~(delay_read_upper ? (u_old_high_gate.enable | u_old_high_gate.test_enable)
-                                             : (u_old_low_gate.enable | u_old_low_gate.test_enable))) !== 1'b1)
-      else $error("delay-line read data edge removed by the old-sample gate");
+      state_known = reset_seen | ~rst_n;
+      reset_seen <= state_known;
+      reset_last <= ~rst_n;
+
+      assert ((state_known & u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress sample gate open under the closed root gate");
+      assert ((state_known & u_control_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress control gate open under the closed root gate");
+      assert ((state_known & u_difference_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress difference gate open under the closed root gate");
+      assert ((state_known & u_delay_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress delay gate open under the closed root gate");
+      assert ((state_known & u_old_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress old_low gate open under the closed root gate");
+      assert ((state_known & u_old_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("ingress old_high gate open under the closed root gate");
+
+      assert ((state_known & (u_delay0.enable | u_delay1.enable)
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+        else $error("delay-line access with the ingress root gate closed");
+      assert ((state_known & delay_read & ~reset_last
+               & ~(delay_read_upper ? (u_old_high_gate.enable | u_old_high_gate.test_enable)
+                                    : (u_old_low_gate.enable | u_old_low_gate.test_enable))) !== 1'b1)
+        else $error("delay-line read data edge removed by the old-sample gate");
+    end
+`endif
   end
 
 endmodule

@@ -821,42 +821,71 @@ module emr_readout #(
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass. pass_period loads in every phase 63 but changes
   // only when it or next_readout is set, so only those loads are checked.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_tail_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_tail_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout tail gate open under the closed root gate");
-    assert ((u_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout request gate open under the closed root gate");
-    assert ((u_baseline_hold_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_baseline_hold_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout baseline hold gate open under the closed root gate");
-    assert ((g_lane[1].g_delayed.u_delay_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & g_lane[1].g_delayed.u_delay_gate.enable
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout lane 1 delay gate open under the closed root gate");
-    assert ((u_summary_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_summary_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout summary gate open under the closed root gate");
-    assert ((u_context_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_context_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout context gate open under the closed root gate");
-    assert ((u_frame_end_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_frame_end_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("readout frame end gate open under the closed root gate");
 
-    assert ((period_end & (pass_period | next_readout) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & period_end & (pass_period | next_readout)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("pass_period load with the readout root gate closed");
-    assert ((pass_done & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & pass_done & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("window_count load with the readout root gate closed");
+`endif
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_covering
     always @(posedge clk) begin
-      assert ((g_lane[lane].u_round_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+      logic reset_seen = 1'b0;
+      logic state_known;
+
+      state_known = reset_seen | ~rst_n;
+      reset_seen <= state_known;
+
+      assert ((state_known & g_lane[lane].u_round_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout round gate open under the closed root gate, lane %0d", lane);
-      assert ((g_lane[lane].u_sub_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      assert ((state_known & g_lane[lane].u_sub_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout sub gate open under the closed root gate, lane %0d", lane);
-      assert ((g_lane[lane].u_last_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      assert ((state_known & g_lane[lane].u_last_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout last gate open under the closed root gate, lane %0d", lane);
-      assert ((g_lane[lane].u_spectrum_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      assert ((state_known & g_lane[lane].u_spectrum_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout spectrum gate open under the closed root gate, lane %0d", lane);
-      assert ((g_lane[lane].u_mag_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      assert ((state_known & g_lane[lane].u_mag_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout mag gate open under the closed root gate, lane %0d", lane);
-      assert ((g_lane[lane].u_best_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+      assert ((state_known & g_lane[lane].u_best_gate.enable
+               & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("readout best gate open under the closed root gate, lane %0d", lane);
+`endif
     end
   end
 

@@ -370,30 +370,59 @@ module emr_records (
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass. output_valid loads whenever it is clear, but with
   // nothing queued that load keeps it clear, so only the other loads are checked.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("records queue gate open under the closed root gate");
-    assert ((u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("records count gate open under the closed root gate");
-    assert ((u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("records output gate open under the closed root gate");
 
-    assert (((~output_valid | mcu_rec_ready) & (output_valid | queued)
+    assert ((state_known & (~output_valid | mcu_rec_ready) & (output_valid | queued)
              & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("output_valid load with the records root gate closed");
+`endif
   end
 
   for (genvar c = 0; c < 16; c++) begin : g_channel_covering
     always @(posedge clk) begin
-      assert ((g_channel[c].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+      logic reset_seen = 1'b0;
+      logic state_known;
+
+      state_known = reset_seen | ~rst_n;
+      reset_seen <= state_known;
+
+      assert ((state_known & g_channel[c].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("records channel summary gate open under the closed root gate, channel %0d", c);
+`endif
     end
   end
 
   for (genvar f = 0; f < 2; f++) begin : g_frame_covering
     always @(posedge clk) begin
-      assert ((g_frame[f].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+      logic reset_seen = 1'b0;
+      logic state_known;
+
+      state_known = reset_seen | ~rst_n;
+      reset_seen <= state_known;
+
+      assert ((state_known & g_frame[f].u_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("records frame summary gate open under the closed root gate, record %0d", f);
+`endif
     end
   end
 

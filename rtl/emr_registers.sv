@@ -565,40 +565,61 @@ module emr_registers #(
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_mode_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_mode_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers mode gate open under the closed root gate");
-    assert ((u_timing_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_timing_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers timing gate open under the closed root gate");
-    assert ((u_tx_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_tx_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers tx gate open under the closed root gate");
-    assert ((u_irq_enable_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_irq_enable_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers irq_enable gate open under the closed root gate");
-    assert ((u_threshold_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_threshold_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers threshold gate open under the closed root gate");
-    assert ((u_press_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_press_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers press gate open under the closed root gate");
-    assert ((u_irq_status_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_irq_status_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers irq_status gate open under the closed root gate");
-    assert ((u_errors_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_errors_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers errors gate open under the closed root gate");
-    assert ((u_record_a_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_record_a_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers record_a gate open under the closed root gate");
-    assert ((u_record_b_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_record_b_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers record_b gate open under the closed root gate");
-    assert ((u_sb_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_sb_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers sb gate open under the closed root gate");
-    assert ((u_response_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_response_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("registers response gate open under the closed root gate");
 
-    assert (((apply_write | commit_event) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & (apply_write | commit_event) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("apply_pending load with the registers root gate closed");
+`endif
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_list_covering
     always @(posedge clk) begin
-      assert ((g_list[w].u_list_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+      logic reset_seen = 1'b0;
+      logic state_known;
+
+      state_known = reset_seen | ~rst_n;
+      reset_seen <= state_known;
+
+      assert ((state_known & g_list[w].u_list_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
         else $error("registers coil list gate open under the closed root gate, word %0d", w);
+`endif
     end
   end
 

@@ -1044,70 +1044,99 @@ module emr_spectrum_store #(
   // compute_clk, so their gates are checked here against u_compute_gate. The
   // load enables of their sample counts and divider steps are terms of their
   // own gates' enables, so the gate checks cover them.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_valid_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_valid_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store valid gate open under the closed root gate");
-    assert ((u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_queue_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store queue gate open under the closed root gate");
-    assert ((u_head_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_head_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store head gate open under the closed root gate");
-    assert ((u_presence_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_presence_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store presence gate open under the closed root gate");
-    assert ((u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_sample_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store sample gate open under the closed root gate");
-    assert ((u_axis_result_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_axis_result_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store axis_result gate open under the closed root gate");
-    assert ((u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_count_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store count gate open under the closed root gate");
-    assert ((u_back_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_back_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store back gate open under the closed root gate");
-    assert ((u_back_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_back_request_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store back_request gate open under the closed root gate");
-    assert ((u_back_write_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_back_write_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store back_write gate open under the closed root gate");
-    assert ((u_step_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_step_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store step gate open under the closed root gate");
-    assert ((u_word_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_word_low_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store word_low gate open under the closed root gate");
-    assert ((u_word_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_word_high_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("store word_high gate open under the closed root gate");
 
-    assert (((grant_spectrum | grant_baseline | ack_seen) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & (grant_spectrum | grant_baseline | ack_seen)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("AXI access load with the store root gate closed");
-    assert (((reload_request | reload_go) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & (reload_request | reload_go) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("reload_pending load with the store root gate closed");
-    assert ((((front_state != IDLE) | queue_pop | back_active) & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & ((front_state != IDLE) | queue_pop | back_active)
+             & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("frame-end state load with the store root gate closed");
 
     // Compute branch
-    assert ((u_tracker.u_operand_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_tracker.u_operand_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("tracker operand gate open under the closed compute gate");
-    assert ((u_tracker.u_mac_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_tracker.u_mac_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("tracker mac gate open under the closed compute gate");
-    assert ((u_tracker.u_frac_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_tracker.u_frac_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("tracker frac gate open under the closed compute gate");
-    assert ((u_tracker.u_pressure_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_tracker.u_pressure_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("tracker pressure gate open under the closed compute gate");
-    assert ((u_position.u_absolute_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_absolute_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position absolute gate open under the closed compute gate");
-    assert ((u_position.u_magnitude_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_magnitude_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position magnitude gate open under the closed compute gate");
-    assert ((u_position.u_scale_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_scale_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position scale gate open under the closed compute gate");
-    assert ((u_position.u_weighted_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_weighted_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position weighted gate open under the closed compute gate");
-    assert ((u_position.u_sum_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_sum_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position sum gate open under the closed compute gate");
-    assert ((u_position.u_moment_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_moment_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position moment gate open under the closed compute gate");
-    assert ((u_position.u_result_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_position.u_result_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("position result gate open under the closed compute gate");
-    assert ((u_divider.u_data_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_divider.u_data_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("divider data gate open under the closed compute gate");
-    assert ((u_divider.u_divisor_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_divider.u_divisor_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("divider divisor gate open under the closed compute gate");
-    assert ((u_divider.u_exact_gate.enable & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_divider.u_exact_gate.enable
+             & ~(u_compute_gate.enable | u_compute_gate.test_enable)) !== 1'b1)
       else $error("divider exact gate open under the closed compute gate");
+`endif
   end
 
 endmodule

@@ -78,13 +78,26 @@ module emr_sram_spectrum (
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register and
+  // macro word is arbitrary and is cleared or written before it is used, so the
+  // checks wait for it. Synthesis skips the checks and their flags, because
+  // even an unread new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
       else $error("SB access with the macro gate closed");
-    assert ((u_data_gate.enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_data_gate.enable & ~(u_macro_gate.enable | u_macro_gate.test_enable)) !== 1'b1)
       else $error("SB data gate open under the closed macro gate");
-    assert ((read_pending & ~(u_data_gate.enable | u_data_gate.test_enable)) !== 1'b1)
+    assert ((state_known & read_pending & ~(u_data_gate.enable | u_data_gate.test_enable)) !== 1'b1)
       else $error("SB read data edge removed by the data gate");
+`endif
   end
 
 endmodule

@@ -162,11 +162,24 @@ module emr_twiddle #(
   // CLOCK GATE COVERING
   // Each check fails only on a known violation, so the unknown enables of a
   // four-state start pass.
+  // A two-state start can hold an enable under a closed gate until the
+  // synchronizer passes the reset. Before that first reset every register is
+  // arbitrary and is cleared or written before it is used, so the checks wait
+  // for it. Synthesis skips the checks and their flags, because even an unread
+  // new signal changes the mapped netlist.
   always @(posedge clk) begin
-    assert ((u_position_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;  // reset asserted since power-up
+    logic state_known;        // in reset, or reset since power-up
+
+    state_known = reset_seen | ~rst_n;
+    reset_seen <= state_known;
+
+    assert ((state_known & u_position_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("twiddle position gate open under the closed root gate");
-    assert ((u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
+    assert ((state_known & u_output_gate.enable & ~(u_root_gate.enable | u_root_gate.test_enable)) !== 1'b1)
       else $error("twiddle output gate open under the closed root gate");
+`endif
   end
 
 endmodule

@@ -13,10 +13,11 @@ CHECK_ENV := CHECK_JOBS=$(CHECK_JOBS) CELL_MODELS=$(CHECK_CELLS) NETLIST="$(NETL
   selftest-scan-shift selftest-xcheck selftest-power-ratios
 .NOTPARALLEL: project-checks project-selftests
 
-project-checks: scan-shift xcheck power-ratios power-split prove-covering test-enable prove-mutants
+project-checks: scan-shift xcheck power-ratios power-split prove-covering test-enable prove-mutants \
+  covering-random-start
 
 project-selftests: selftest-scan-shift selftest-xcheck selftest-power-ratios selftest-power-split selftest-covering \
-  prove-covering-selftest selftest-test-enable prove-mutants-selftest
+  prove-covering-selftest selftest-test-enable prove-mutants-selftest selftest-covering-random-start
 
 # Gate-level simulation models of the kit's cells, from Liberty. The latch
 # clock gates are missing there and come from scripts/scan_shift_gate.v.
@@ -94,3 +95,38 @@ selftest-power-ratios: $(CHECK_CELLS)
 .PHONY: selftest-covering
 selftest-covering:
 	CHECK_JOBS=$(CHECK_JOBS) CHECK_OUT=$(CHECKS_OUT)/covering_selftest bash scripts/covering_selftest.sh
+
+# The covering assertions from random two-state starts: every bench run at
+# several seeds, each of which tripped some checks of release 1.1.
+.PHONY: covering-random-start selftest-covering-random-start
+covering-random-start:
+	CHECK_JOBS=$(CHECK_JOBS) CHECK_OUT=$(CHECKS_OUT)/covering_random_start bash scripts/covering_random_start.sh
+
+# The ingress sample gate opens under its closed root gate (the ingress_sample
+# fault of selftest-covering), and in another copy the delay-line check loses
+# its reset qualifier, so that a random start trips it.
+selftest-covering-random-start:
+	@mkdir -p $(CHECKS_OUT)/selftest_random_gate $(CHECKS_OUT)/selftest_random_qualifier
+	sed '/emr_clock_gate u_sample_gate (/,/gclk/ s/\.enable\( *\)(\(.*\)),$$/.enable\1(\2 | ~root_enable),/' \
+	  rtl/emr_ingress.sv > $(CHECKS_OUT)/selftest_random_gate/emr_ingress.sv
+	@! cmp -s rtl/emr_ingress.sv $(CHECKS_OUT)/selftest_random_gate/emr_ingress.sv \
+	  || { echo "selftest: no sample gate enable was found to open"; exit 1; }
+	@if CHECK_JOBS=$(CHECK_JOBS) CHECK_OUT=$(CHECKS_OUT)/selftest_random_gate bash scripts/covering_random_start.sh \
+	  rtl/emr_ingress.sv=$(CHECKS_OUT)/selftest_random_gate/emr_ingress.sv \
+	  > $(CHECKS_OUT)/selftest_random_gate/check.log 2>&1; then \
+	  echo "selftest: covering-random-start passed the open sample gate"; exit 1; fi
+	@grep -m1 "ingress sample gate open under the closed root gate" $(CHECKS_OUT)/selftest_random_gate/check.log \
+	  || { tail -12 $(CHECKS_OUT)/selftest_random_gate/check.log; \
+	  echo "selftest: covering-random-start failed, but not on the sample gate"; exit 1; }
+	sed 's/assert ((state_known & (u_delay0\.enable | u_delay1\.enable)$$/assert (((u_delay0.enable | u_delay1.enable)/' \
+	  rtl/emr_ingress.sv > $(CHECKS_OUT)/selftest_random_qualifier/emr_ingress.sv
+	@! cmp -s rtl/emr_ingress.sv $(CHECKS_OUT)/selftest_random_qualifier/emr_ingress.sv \
+	  || { echo "selftest: no qualifier of the delay-line check was found to remove"; exit 1; }
+	@if CHECK_JOBS=$(CHECK_JOBS) CHECK_OUT=$(CHECKS_OUT)/selftest_random_qualifier bash scripts/covering_random_start.sh \
+	  rtl/emr_ingress.sv=$(CHECKS_OUT)/selftest_random_qualifier/emr_ingress.sv \
+	  > $(CHECKS_OUT)/selftest_random_qualifier/check.log 2>&1; then \
+	  echo "selftest: covering-random-start passed the unqualified delay-line check"; exit 1; fi
+	@grep -m1 "delay-line access with the ingress root gate closed" $(CHECKS_OUT)/selftest_random_qualifier/check.log \
+	  || { tail -12 $(CHECKS_OUT)/selftest_random_qualifier/check.log; \
+	  echo "selftest: covering-random-start failed, but not on the delay-line check"; exit 1; }
+	@echo "selftest: covering-random-start rejects an open sample gate and an unqualified check"
