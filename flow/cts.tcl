@@ -86,9 +86,9 @@ split_gate_sides $reports/cts_sides.txt
 detailed_placement
 
 # TREES
-# IHP's Liberty allows a fanout of 8 on clock nets too. Leaf clusters hold
-# at most 7 sinks, so that each leaf keeps a load free for a spare flop, and
-# a net that still drives more after the tree is split below by location. Buffers 250 um apart gave 0.4 ns less insertion delay
+# IHP's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold
+# at most 8 sinks, and a net that still drives more after the tree is split
+# below by location. Buffers 250 um apart gave 0.4 ns less insertion delay
 # than 100 um, with a fifth fewer tree cells, but left root buffers driving
 # 32 pins; 200 um is kept. The strongest buffer is buf_8: the buf_16 trunk
 # of the earlier runs ran at full rate above the root gates and took 2.7 mW

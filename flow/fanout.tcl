@@ -1,13 +1,18 @@
 # FANOUT TREES
 # Buffer trees built by location: for the synchronized resets, which reach
-# every flop, and for clock nets over the fanout limit. The
+# every flop, and for clock nets over the kit's fanout limit of 8. The
 # resizer's own fanout repair strings weak buffers one after another (seven
 # buf_1 in a row on the core reset), which missed recovery by 1.3 ns.
 
-# Every tree net keeps one load free under the kit's limit of 8, so that a
-# spare flop joined by a metal-only change stays within it on its clock leaf
-# and its reset net.
-set fanout_limit 7
+set fanout_limit 8
+
+# Reset tree nets keep one load free, so that a spare flop joined by a
+# metal-only change stays within the limit on its reset net. Clock leaves
+# are built at the full limit: at seven, the tree put one more level below
+# the register block's SB gate and the skew trim could not join its late
+# registers up, which left 1.25 ns of core_clk skew (run d1). Most leaves
+# have loads free in any case (final_free_loads.txt).
+set reset_fanout_limit 7
 
 # Items {object x y} split into groups of at most $size, and no wider or
 # taller than $span (in database units, 0 for no bound), by halving along the
@@ -40,13 +45,14 @@ proc centre {group} {
 }
 
 # Every load of the net (or only the pins named in $pins) moves below a tree
-# of buffers, each driving at most $fanout_limit pins, placed at the centre
+# of buffers, each driving at most $size pins ($fanout_limit unless given), placed at the centre
 # of its loads. Level n of the tree (0 at the pins) uses the n-th master and
 # spreads its loads no wider than the n-th span (in um), the last of each
 # list standing for the levels above. A span of 0 sets no bound, and the
 # levels past the span list have none. Returns the number of buffers made.
-proc build_fanout_tree {net prefix masters {spans {}} {pins {}}} {
+proc build_fanout_tree {net prefix masters {spans {}} {pins {}} {size 0}} {
   global fanout_limit
+  set size [expr {$size ? $size : $fanout_limit}]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set items {}
@@ -60,7 +66,7 @@ proc build_fanout_tree {net prefix masters {spans {}} {pins {}}} {
   set made 0
   while 1 {
     set span [expr {$level < [llength $spans] ? round([lindex $spans $level] * [$block getDbUnitsPerMicron]) : 0}]
-    set groups [location_groups $items $fanout_limit $span]
+    set groups [location_groups $items $size $span]
     if {[llength $groups] <= 1} break
     set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set next {}
@@ -131,7 +137,7 @@ proc pin_roots {pin_name master_pattern} {
 
 # Each root that reaches more than $min_pins pins loses the buffers that
 # repair strung on it and gets a tree by location instead.
-proc build_pin_trees {report pin_name master_pattern min_pins masters {spans {}}} {
+proc build_pin_trees {report pin_name master_pattern min_pins masters {spans {}} {size 0}} {
   set block [ord::get_db_block]
   set handle [open $report a]
   dict for {name entry} [pin_roots $pin_name $master_pattern] {
@@ -148,7 +154,7 @@ proc build_pin_trees {report pin_name master_pattern min_pins masters {spans {}}
       fail "root $name vanished while its buffers were removed"
     }
     set made [build_fanout_tree $net [string tolower $pin_name]_tree_[regsub -all {[^A-Za-z0-9]} $name _] \
-                $masters $spans [list $pin_name]]
+                $masters $spans [list $pin_name] $size]
     puts $handle [format "%-40s %5d %s pins, %4d buffers removed, %4d tree buffers" $name $pins $pin_name \
       [llength $buffers] $made]
   }

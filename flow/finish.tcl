@@ -50,9 +50,11 @@ report_cell_usage -file $reports/final_cells.txt
 report_root_enables $reports/final_root_enables.txt
 
 # FREE LOADS
-# Loads on each net that drives flop clock pins or resets, which must leave
-# one free under the kit's limit of 8 for a spare flop.
+# Loads on each net that drives flop clock pins or resets. Reset nets leave
+# one free under the kit's limit of 8 for a spare flop, and most clock
+# leaves do.
 set load_counts {}
+set free_leaves {}
 foreach net [$block getNets] {
   set kind ""
   set loads 0
@@ -69,6 +71,38 @@ foreach net [$block getNets] {
   }
   if {$kind ne ""} {
     dict lappend load_counts $kind $loads
+    if {$kind eq "clock" && $loads < 8} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        lappend free_leaves [pin_xy $driver]
+      }
+    }
+  }
+}
+
+# Clock leaves with a free load whose driver lies within 150 um of each
+# spare cluster's centre.
+set cluster_points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName]  -> cluster]} {
+    lassign [$inst getLocation] x y
+    dict lappend cluster_points $cluster [list $x $y]
+  }
+}
+set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set fewest ""
+dict for {cluster points} $cluster_points {
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set near 0
+  foreach leaf $free_leaves {
+    lassign $leaf lx ly
+    if {hypot($lx - $cx, $ly - $cy) <= $reach} {
+      incr near
+    }
+  }
+  if {$fewest eq "" || $near < [lindex $fewest 1]} {
+    set fewest [list $cluster $near]
   }
 }
 set handle [open $reports/final_free_loads.txt w]
@@ -78,6 +112,8 @@ foreach kind {clock reset} {
   puts $handle [format "%-5s leaf nets %5d, most loads %d, nets without a free load %d" $kind [llength $counts] \
     [tcl::mathfunc::max 0 {*}$counts] $full]
 }
+puts $handle [format "spare clusters %d, fewest clock leaves with a free load within 150 um: %d (%s)" \
+  [dict size $cluster_points] [lindex $fewest 1] [lindex $fewest 0]]
 close $handle
 puts [read [open $reports/final_free_loads.txt]]
 

@@ -17,12 +17,14 @@ set root_gates [place_root_gates]
 # RESET TREES
 # The synchronized resets reach nearly every flop, and the clock gates' test
 # enables, which open the gates during reset, reach every gate. Each gets a
-# tree by location, seven pins a buffer, before repair, whose own fanout
+# tree by location, eight pins a buffer (seven on the resets, which keep a
+# load free for a spare flop), before repair, whose own fanout
 # repair strings weak buffers one after another. The test enables run from
 # the late-clocked synchronizer to gates clocked 2 ns earlier, so their
 # tree is held to short nets (buf_8 groups within 200 um, then 600 um).
 file delete $reports/place_reset_trees.txt
-build_pin_trees $reports/place_reset_trees.txt RESET_B * 64 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+build_pin_trees $reports/place_reset_trees.txt RESET_B * 64 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {} \
+  $reset_fanout_limit
 build_pin_trees $reports/place_reset_trees.txt SCE {sg13g2_*lgcp_*} 32 \
   {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} {200 600}
 
