@@ -114,7 +114,7 @@ proc make_cluster {name x y roles} {
     lappend made $inst
     if {$master_name eq "sg13g2_antennanp"} continue
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       lappend inputs [$inst findITerm [$mterm getName]]
     }
   }
