@@ -129,6 +129,7 @@ include scripts/power.mk
 include formal/formal.mk
 include formal/mutants/mutants.mk
 include scripts/test_enable.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The signoff command judges what the flow built; each partial run has its
