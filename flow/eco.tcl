@@ -50,8 +50,8 @@ dict for {master entry} $kinds {
   dict set kind_pins $kind [list $inputs $output]
 }
 
-# The reach of a patch cell: every pin that it connects lies within this
-# distance of the spare that takes it.
+# The reach of a patch cell: the spare that takes it lies within this
+# distance of a released pin that it connects.
 set reach_um 150.0
 set fanout_limit 8
 
@@ -246,11 +246,13 @@ dict for {id element} $elements {
   dict set elements $id groups $groups
 }
 
-# The worst distance from a spare to the nearest pin of each group.
+# The worst distance from a spare to the nearest pin of each group, the sum
+# over the groups, and the nearest group.
 proc spare_reach {inst groups} {
   set here [xy_of $inst]
   set worst 0.0
   set total 0.0
+  set nearest [expr {[llength $groups] ? 1e12 : 0.0}]
   foreach points $groups {
     set best 1e12
     foreach point $points {
@@ -258,21 +260,27 @@ proc spare_reach {inst groups} {
     }
     set worst [expr {max($worst, $best)}]
     set total [expr {$total + $best}]
+    set nearest [expr {min($nearest, $best)}]
   }
-  return [list $worst $total]
+  return [list $worst $total $nearest]
 }
 
 # SPARE ASSIGNMENT
 # Elements that read and drive only other patch elements are placed after
 # their neighbours, next to them. In each round the element with the fewest
 # free spares within reach goes first.
-proc candidates {kind groups} {
+# A spare is within reach when it lies within reach of one of the released
+# pins (anchors) that it connects: a patch gate that joins two distant nets
+# needs one long wire wherever it stands. The sum of distances to every pin,
+# the linked elements' spares included, ranks the candidates.
+proc candidates {kind anchors groups} {
   global free taken reach_um
   set found {}
   foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
     if {[dict exists $taken [$inst getName]]} continue
-    lassign [spare_reach $inst $groups] worst total
-    if {$worst <= $reach_um} {
+    lassign [spare_reach $inst $anchors] worst total nearest
+    if {$nearest <= $reach_um} {
+      lassign [spare_reach $inst $groups] farthest total
       lappend found [list $inst $total]
     }
   }
@@ -300,12 +308,14 @@ while {$progress} {
     }
     dict set elements $id groups $groups
     if {[llength $groups]} {
-      lappend pending [list $id [llength [candidates [dict get $elements $id kind] $groups]]]
+      lappend pending [list $id [llength [candidates [dict get $elements $id kind] \
+        [dict get $elements $id anchors] $groups]]]
     }
   }
   foreach entry [lsort -integer -index 1 $pending] {
     set id [lindex $entry 0]
-    set found [candidates [dict get $elements $id kind] [dict get $elements $id groups]]
+    set found [candidates [dict get $elements $id kind] [dict get $elements $id anchors] \
+      [dict get $elements $id groups]]
     if {[llength $found]} {
       set best [lindex $found 0 0]
       dict set assigned $id $best
@@ -326,7 +336,7 @@ dict for {id element} $elements {
   }
   if {![llength [dict get $element groups]]} continue
   foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
-    if {[lindex [spare_reach $inst [dict get $element groups]] 0] <= $reach_um} {
+    if {[lindex [spare_reach $inst [dict get $element anchors]] 2] <= $reach_um} {
       dict set in_reach $kind [$inst getName] 1
     }
   }
@@ -408,7 +418,7 @@ foreach retie [dict get $edits reties] {
 set report $reports/eco_spares.txt
 set handle [open $report w]
 puts $handle "ECO [dict get $edits eco] on $release/final.odb"
-puts $handle "reach: every pin that a patch cell connects lies within [format %.0f $reach_um] um of its spare"
+puts $handle "reach: a patch cell's spare lies within [format %.0f $reach_um] um of a released pin that it connects"
 puts $handle ""
 puts $handle [format "%-8s %8s %16s %14s" kind needed free_in_reach free_in_design]
 set short 0
@@ -431,8 +441,10 @@ foreach id $order {
   if {[dict exists $assigned $id]} {
     set inst [dict get $assigned $id]
     lassign [xy_of $inst] x y
-    puts $handle [format "%-10s %-6s %-26s at (%7.1f, %7.1f) worst pin %6.1f um" $id $kind [$inst getName] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [lindex [spare_reach $inst [dict get $elements $id groups]] 0]]
+    puts $handle [format "%-10s %-6s %-26s at (%7.1f, %7.1f) released pin %6.1f um, patch pin %6.1f um" $id $kind \
+      [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [lindex [spare_reach $inst [dict get $elements $id anchors]] 0] \
+      [lindex [spare_reach $inst [dict get $elements $id groups]] 0]]
   } else {
     puts $handle [format "%-10s %-6s no free spare within reach" $id $kind]
     incr short

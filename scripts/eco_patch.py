@@ -1269,6 +1269,15 @@ class Builder:
         return name
 
 
+# A cluster holds two of each of these kinds and one of the others, so the
+# mapping weighs a gate by how scarce its kind is within reach.
+PLENTIFUL_KINDS = ("inv", "nand2", "nor2")
+
+
+def kind_cost(kind):
+    return 1 if kind in PLENTIFUL_KINDS else 2
+
+
 def genlib(path):
     lines = ["GATE zero 0 Y=CONST0;", "GATE one 0 Y=CONST1;"]
     for kind, (master, pins, output, function) in SPARE_KINDS.items():
@@ -1277,7 +1286,7 @@ def genlib(path):
             phase = "NONINV"
         elif kind in ("inv", "nand2", "nor2", "a21oi", "o21ai"):
             phase = "INV"
-        area = 2 if kind == "buf" else 1
+        area = kind_cost(kind)
         lines.append(f"GATE {kind} {area} {output}={function};")
         lines.append(f"PIN * {phase} 1 999 1 0 1 0")
     with open(path, "w") as handle:
@@ -1311,11 +1320,12 @@ def map_network(network, work_dir, library):
             gates, output = read_mapped(mapped, network)
         except ValueError:
             continue
-        if best is None or len(gates) < len(best[0]):
-            best = (gates, output)
+        cost = sum(kind_cost(gate["kind"]) for gate in gates)
+        if best is None or cost < best[2]:
+            best = (gates, output, cost)
     if best is None:
         fail(f"ABC could not map the patch network {network.label}")
-    return best
+    return best[0], best[1]
 
 
 def read_mapped(path, network):
@@ -1785,7 +1795,7 @@ def build_patch(reference, released, changed, new_registers, eco, work_dir, log,
             for network in candidates:
                 gates, output = map_network(network, work_dir, library)
                 gates, output = drop_inverters(gates, output, released_nets, excluded)
-                mapped.append((len(gates), network.label, gates, output))
+                mapped.append((sum(kind_cost(gate["kind"]) for gate in gates), network.label, gates, output))
             mapped.sort(key=lambda item: (item[0], item[1]))
             size, name, gates, output = mapped[0]
             network = gates_network(gates, output, name)
@@ -1793,7 +1803,7 @@ def build_patch(reference, released, changed, new_registers, eco, work_dir, log,
                                       work_dir, label)
             if verdict["verdict"] == "EQUIVALENT":
                 kind = name.rsplit("_", 1)[-1]
-                log(f"  {label}: {size} cells ({kind}), proved in round {round_number}")
+                log(f"  {label}: {len(gates)} cells, weight {size} ({kind}), proved in round {round_number}")
                 patch.labels[label] = kind
                 return patch.add_gates(gates, output)
             if verdict["verdict"] != "NOT EQUIVALENT" or not verdict["counterexample"]:
