@@ -82,7 +82,9 @@ eco-layout:
 	$(call eco_step,clock_report,CHECK_INPUT=$(ECO_DIR)/eco.odb FLOW_OUT=$(ECO_DIR) $(OPENROAD) scripts/clock_report.tcl)
 	@cat $(ECO_DIR)/reports/clock_report.txt
 
-# One round of edits from the released database, routing and views.
+# One round of edits from the released database, routing and views. Held
+# nets whose wiring lies over a used spare are routed again from the first
+# attempt, and each failed attempt releases the held nets that blocked it.
 ECO_ROUND ?= first
 ECO_ROUND_EDITS ?= $(ECO_DIR)/edits.json
 
@@ -91,8 +93,9 @@ eco-round:
 	$(call eco_step,edit_$(ECO_ROUND),$(ECO_ENV) $(OPENROAD) flow/eco.tcl)
 	@cat $(ECO_DIR)/reports/eco_spares.txt
 	@rm -f $(ECO_DIR)/route/released_nets.txt
-	@touch $(ECO_DIR)/route/released_nets.txt
-	@for attempt in 1 2 3; do \
+	$(PYTHON_EXE) scripts/eco_clear_spares.py $(ECO_DIR)/eco_edited.def $(ECO_DIR)/spares_used.json $(TECH_LEF) \
+	  $(ECO_DIR)/route/released_nets.txt
+	@for attempt in 1 2 3 4 5; do \
 	  cat $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/route/released_nets.txt > $(ECO_DIR)/rerouted_nets.txt; \
 	  echo "== eco $(ECO): route_$(ECO_ROUND), attempt $$attempt"; \
 	  $(PYTHON_EXE) scripts/eco_held_def.py $(ECO_DIR)/eco_edited.def $(ECO_DIR)/rerouted_nets.txt \
@@ -101,7 +104,7 @@ eco-round:
 	  if $(ECO_ENV) $(OPENROAD) flow/eco_route.tcl > $(ECO_LOGS)/route_$(ECO_ROUND)_$$attempt.log 2>&1; then \
 	    break; fi; \
 	  tail -5 $(ECO_LOGS)/route_$(ECO_ROUND)_$$attempt.log; \
-	  if [ $$attempt -eq 3 ] || [ ! -s $(ECO_DIR)/route/blocking_nets.txt ]; then \
+	  if [ $$attempt -eq 5 ] || [ ! -s $(ECO_DIR)/route/blocking_nets.txt ]; then \
 	    echo "eco step route_$(ECO_ROUND) failed, see $(ECO_LOGS)/route_$(ECO_ROUND)_$$attempt.log"; exit 1; fi; \
 	  cat $(ECO_DIR)/route/blocking_nets.txt >> $(ECO_DIR)/route/released_nets.txt; \
 	done

@@ -30,11 +30,59 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/eco_con
 repair_antennas $diode -jumper_only -ratio_margin 10
 
 # DETAILED ROUTE
-# Thirty rounds are enough here: a marker that stays that long lies against
+# Fifteen rounds are enough here: a marker that stays that long lies against
 # held wiring, which the next attempt routes again.
 set eco_route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $route_dir/maze.log \
-  -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1]
-detailed_route {*}$eco_route_args
+  -drc_report_iter_step 5 -droute_end_iter 15 -verbose 1]
+file delete $route_dir/blocking_nets.txt
+utl::redirectStringBegin
+set failed [catch {detailed_route {*}$eco_route_args} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+
+# A pin that held wiring leaves without an access point stops the router
+# (DRT-1231). Its net is routed again in the next attempt, as the
+# closing notes of the sign-off tool advise.
+if {$failed} {
+  set blocked {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] isSpecial]} {
+      dict set blocked [[$iterm getNet] getName] 1
+      continue
+    }
+    # The pin's own net is routed here, so the held wiring on the pin layers
+    # over its cell, or within 1.5 um of it, is what blocks it.
+    set cell [$inst getBBox]
+    set around [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+    set x0 [expr {[$cell xMin] - $around}]
+    set y0 [expr {[$cell yMin] - $around}]
+    set x1 [expr {[$cell xMax] + $around}]
+    set y1 [expr {[$cell yMax] + $around}]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ni {Metal1 Via1 Metal2}} continue
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            dict set blocked [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $blocked]} {
+    set handle [open $route_dir/blocking_nets.txt w]
+    puts -nonewline $handle [join [concat [dict keys $blocked] {{}}] "\n"]
+    close $handle
+  }
+  fail "eco route: detailed_route stopped ($message), [dict size $blocked] held nets without pin access"
+}
 
 # ANTENNAS
 # A net that still breaks the antenna rule gets the nearest free diode of a
