@@ -364,6 +364,103 @@ are those of ``runs/r17_short_clock.rst``; r19 is the best run of 1.1.
      - r19 measured it: coarse/fine 14.9%, worst enable +0.030 ns.
      - r19 power ratios and ``final_root_enables.txt``
 
+Release 1.2
+-----------
+
+The plan for release 1.2 (spare clusters, a version field from tie cells
+and a metal-only ECO stage) was reviewed by one reviewer who had no part in
+it, against the released design, before any RTL or flow change (S1 to S8
+of this round). No flow or simulation was run for the review. The runs that
+cover the findings are r26, the release run (``runs/r26_release_1_2.rst``),
+d1, the first flow run with the spares (``runs/d1_spares.rst``), and the
+trial ECOs e1 and e2 (``runs/e1_version.rst``, ``runs/e2_pen_seen.rst``).
+Release 1.2 is not signed off: S8's closure rounds missed the skew, port
+skew and setup targets, and e2 did not route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - 120 spare scan flops with their clocks tied low have scan pins but no
+       clock: the chain stitching, the scan checks and the constrained
+       check would stop on them.
+     - serious
+     - Every spare is named ``spare_*``. The constrained check, the
+       floorplan and chain check, the scan-shift trace, the gated-flop
+       figure and the power split's classes set apart that pattern alone.
+     - ``make check-spares`` and ``make check-spares-selftest`` (in CI,
+       on the spares stage), the scan-shift self-test's unchained flop
+   * - S2
+     - An ECO flop joined to a full leaf is a ninth load, and a spare
+       buffer as an extra stage makes it about 0.12 ns late.
+     - serious
+     - Reset nets keep one free load. Clock leaves keep one where the
+       skew trim does not need it: at seven loads throughout, d1 missed
+       the skew target by 0.45 ns, so leaves are built at eight and most
+       keep a load free. The ECO picks its leaf by arrival.
+     - d1 and r26 free-load reports (r26: no reset net and 19 of 1,301
+       clock leaves at eight); e2 found a leaf with a free load for its
+       flop but did not route, so its ``clocks`` and ``electrical`` checks
+       did not run (open)
+   * - S3
+     - A re-synthesized cone of a one-net change reads as hundreds of
+       gates against eleven spare gates a cluster.
+     - serious
+     - ``scripts/eco_patch.py`` computes the patch against the released
+       netlist, maps only the changed points onto the spare kinds, and
+       makes re-ties net edits. The stage reports the patch size against
+       the free spares within reach before editing.
+     - e1 (two re-ties, no gate): ``equiv``, ``rtl`` and ``frozen``; e2's
+       patch of one flop and 14 gates, proved by the stage;
+       ``make eco-patch-selftest``
+   * - S4
+     - The flow's antenna repair removes fillers, inserts diodes and runs
+       detailed placement, which ``[frozen]`` base layers count.
+     - serious
+     - Two ``antennanp`` diodes in each cluster. The ECO stage fixes
+       antennas only by layer choice and those diodes.
+     - e1: ``antenna`` and ``frozen``; e2 did not route (open)
+   * - S5
+     - A bench run that raises ``scan_en`` cannot be added: the bench is
+       locked with the twelve runs that sign-off allows, and on the
+       netlist it would shift the chains.
+     - serious
+     - Dropped. ``make test-enable`` stays the cover of the ``scan_en``
+       stuck-at-0 mutant, which stays listed as a survivor of sign-off's
+       draw.
+     - ``make test-enable`` and its self-test, in CI
+   * - S6
+     - Hold on a patch path into an SRAM may need up to 0.4 ns, which a
+       buffer and two inverters cannot give.
+     - minor
+     - A ``dlygate4sd3_1`` in every cluster, two in clusters within 75 um
+       of an SRAM pin edge.
+     - e1's hold report (no miss, so no delay cell used); e2 did not
+       route, so a hold fix by a spare delay cell is untested (open)
+   * - S7
+     - An incremental route also moves neighbours and clock trunks.
+     - minor
+     - Untouched nets keep their wiring by the held-net method, and the
+       record lists the masks that changed.
+     - e1: 41,081 untouched nets identical to r26's and its clock report
+       equal to r26's; e2 stopped on a pin that held clock wiring blocks
+       (open)
+   * - S8
+     - Spares placed after global placement would disturb legalization,
+       the tree, repair and routing against thin margins.
+     - minor
+     - Spares go into free sites after the logic's detailed placement and
+       before the tree, with every other cell held. Two closure rounds
+       (d1, r26) left the SB gate's branch late.
+     - power split at the tree stage (d1 and r25: 14.8%); r26's clock
+       report and port skew miss (open, ``signoff/pending``)
+
 Surviving mutants
 -----------------
 

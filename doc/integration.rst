@@ -6,7 +6,10 @@ macros inside. The outline was fixed at RTL freeze (emr_demod specification,
 RTL freeze). Signal pins sit on all four edges, on Metal3 (west and east) and
 Metal2 (north and south), and the supplies are vertical TopMetal1 straps.
 These notes give what the top must provide and what it receives. What is
-seen at the ports is specified in the emr_demod interface.
+seen at the ports is specified in the emr_demod interface. The figures
+below are those of release 1.1's release run r22. Release 1.2 (spare
+cells, release run r26) is not signed off, so its views are not handed
+off. Its outline, pins and pin order are 1.1's.
 
 Placement
 ---------
@@ -258,6 +261,56 @@ Scan
 * ``scan_en`` high selects the scan path and opens every clock gate.
 * Every scan port has its own buffer beside its pin, like the other ports,
   so the chip top sees one known cell at each.
+
+Spare cells
+-----------
+
+The block holds 67 spare clusters for a metal-only change, one at each
+point of a grid of about 150 um over the standard-cell area (13 columns by
+8 rows, less the points inside a macro, its halo or the root gates' block
+at the ``core_clk`` entry). ``runs/emr_demod_spares.png`` marks them on r26.
+A cluster holds:
+
+=======================  =====  ==========================================
+cell                     count  use
+=======================  =====  ==========================================
+``sg13g2_sdfrbp_1``      2      scan flop with reset, the functional kind
+``sg13g2_mux2_2``        1
+``sg13g2_nand2_2``       2
+``sg13g2_nor2_2``        2
+``sg13g2_a21oi_1``       1
+``sg13g2_o21ai_1``       1
+``sg13g2_xor2_1``        1
+``sg13g2_inv_2``         2
+``sg13g2_buf_4``         1
+``sg13g2_dlygate4sd3_1`` 1      hold delay; 2 within 75 um of an SRAM pin
+                                edge
+``sg13g2_antennanp``     2      antenna diodes, unconnected
+``sg13g2_tielo``         5      each ties at most seven spare inputs low
+``sg13g2_tiehi``         1      drives nothing; a high tie for a re-tie
+=======================  =====  ==========================================
+
+Every spare is named ``spare_CC_RR_ROLE`` (grid column and row, then
+``flop0``, ``nand1``, ``tielo2`` and so on). Each input is tied low, so a
+flop holds 0 with its clock low and its reset active, and each output is
+open, so the spares draw leakage only. The spare gates are dont_touch.
+
+An ECO is a patch in ``eco/NAME/`` (RTL, documents, model and bench)
+applied to a copy by ``make eco ECO=NAME`` on the released database. The
+stage synthesizes the patched RTL as the reference for equivalence,
+computes the change against the released netlist, maps it onto the spare
+kinds within reach, and reroutes only the nets whose pins changed, every
+other net keeping its wiring. A used spare flop takes its clock from a
+leaf in the skew band of the registers it serves and its reset from a
+reset net of its domain. Reset nets keep one load free under the kit's
+limit of 8, and so do most clock leaves. A used spare flop is not stitched
+into a scan chain.
+
+The ID register's version field (ID[15:8], 0x01) is driven by one tie cell
+a bit, ``u_version.g_bit[n].g_tie.u_tie``. A metal change sets bit n by
+moving the loads of net ``u_registers.version[n]`` to a tie of the other
+value. Such a change alters only metal and via masks, and the block's
+pins, outline and abstract stay as released.
 
 Hand-off views
 --------------

@@ -1,6 +1,70 @@
 emr_demod release notes
 =======================
 
+Release 1.2 (not signed off)
+----------------------------
+
+Release 1.2 of ``emr_demod`` adds spare cell clusters, a version field that
+a metal change can set, and a metal-only ECO stage, with the function, the
+bench and the latency of 1.1. Its release run r26 is ``make signoff`` in an
+empty build folder of a clean clone at commit ``2aa851c``. It is not signed
+off. Its ``signoff run`` failed setup by 0.027 ns on one root-gate enable and
+``core_clk`` port skew (0.731 ns against 0.5), and the clock report misses
+the ``core_clk`` skew target (1.257 ns against 0.80), all listed in
+``signoff/pending``. Release 1.1 stays the signed-off release and stays
+buildable from ``161803f``.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* A spares stage after scan places 67 clusters on a grid of about 150 um
+  (``flow/spares.tcl``), in free sites after the logic's detailed
+  placement and before the tree, with every other cell held. Each holds two
+  scan flops with reset, a mux, two NAND, two NOR, an AOI, an OAI, an XOR,
+  two inverters, a buffer, one or two delay cells, two antenna diodes and
+  its own tie cells, 1,480 cells in all. Every later stage checks that each
+  spare is still in place, unmoved and of its master.
+* The scripts that count flops, chains, clocks and constraints set apart
+  the ``spare_*`` pattern alone, and CI runs the constrained and floorplan
+  checks on the spares stage with a self-test that plants an unclocked,
+  unchained functional flop (review finding S1).
+* Reset trees keep one load free under the kit's fanout limit of 8 for a
+  spare flop. Clock leaves are built at 8, as in 1.1, after run d1 built
+  them at seven and missed the skew target (S2).
+* RTL: ID[15:8] comes from ``u_version``, one tie cell a bit, in place of a
+  constant folded into the read logic. Its value stays 0x01.
+* RTL: the covering assertions hold from a random two-state start. Each is
+  qualified by its unit's first reset, and ``make covering-random-start``
+  (in CI) runs every bench run at five seeds from random starts. The
+  synthesized netlist is unchanged by it.
+* ``make eco ECO=NAME`` applies a patch in ``eco/NAME/`` to a copy,
+  synthesizes it as the reference, computes the change against the
+  released netlist (``scripts/eco_patch.py``), maps it onto the spare kinds
+  within reach, reroutes only the changed nets with every other net held,
+  and signs off on its own configuration (``signoff/emr_demod_eco.toml``).
+  ``eco/version`` and ``eco/pen_seen`` are its two trials.
+
+Runs it rests on
+~~~~~~~~~~~~~~~~
+
+* d1 (``runs/d1_spares.rst``): the spares with seven-load trees. Its skew
+  miss (1.248 ns) sent clock leaves back to eight loads.
+* r25 and r26 (``runs/r26_release_1_2.rst``): the release runs. r25 was
+  stopped when e1's first sign-off on d1 showed the spare flops' clocks
+  open. r26 is the release run, with its misses.
+* e1 (``runs/e1_version.rst``): the version re-tie on r26, 4 nets rerouted,
+  every other net, cell and pin as released.
+* e2 (``runs/e2_pen_seen.rst``): the late-fix trial. Its patch was proved,
+  but it did not route (listed miss).
+
+What is open
+~~~~~~~~~~~~
+
+The setup, port-skew and skew misses of r26. e2's routing, and with it a
+trial ECO that ends SIGNOFF PASS. The clock leaves that give up their free
+load for the skew trim (19 of 1,301). The checks of r26 that had not ended
+when these notes were written (``README.md``).
+
 Release 1.1
 -----------
 

@@ -571,3 +571,53 @@ included). A record of each run that decided something is beside this table.
      - --
      - 40,871 / 709,209
      - ``r23_repeat.rst``
+   * - d1
+     - ``1dd6258`` (release 1.2: version ties, spares, seven-load trees), ``make finish`` in the working build
+     - GDS; clock report fails skew (1.248 ns)
+     - +0.021 (flow)
+     - 0.0
+     - +0.043 (fast, flow)
+     - 0
+     - --
+     - 42,118
+     - ``d1_spares.rst``
+   * - r25
+     - ``e7b89e7`` (clock leaves at eight), ``make signoff`` in a clean clone
+     - stopped in the first routes (spare flop clocks found open); tree stage -0.231, coarse/fine 14.8%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r26_release_1_2.rst``
+   * - r26
+     - ``2aa851c`` (spare clocks tied), ``make signoff`` in a clean clone, release run of 1.2
+     - GDS and ``signoff run``: slack and clocks fail (pending)
+     - -0.027 (sign-off)
+     - -0.027
+     - +0.054 (fast, flow)
+     - 0
+     - 0
+     - 41,840
+     - ``r26_release_1_2.rst``
+   * - e1
+     - ``8b1afef``, ``make eco ECO=version`` on r26
+     - ECO database; 4 nets rerouted
+     - -0.027 (as r26)
+     - -0.027
+     - +0.054 (fast)
+     - --
+     - 0 (router)
+     - 41,840
+     - ``e1_version.rst``
+   * - e2
+     - ``8b1afef``, ``make eco ECO=pen_seen`` on r26
+     - patch proved; routing stopped (DRT-1231)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``e2_pen_seen.rst``

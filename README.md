@@ -8,70 +8,102 @@ sends the controller MCU per-channel peaks, the pen frequency (tip pressure),
 position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 144 MHz with eight SRAM macros and an AXI4-Lite register port.
 
-![routed block](runs/emr_demod_layout.png)
+![routed block, release run r26](runs/emr_demod_layout.png)
 
-**Release 1.1** stands at commit `161803f` and is the signed-off release.
-Its release run r22 is `make signoff` in an empty build folder of a clean
-clone at that commit: the full `signoff run` ended SIGNOFF PASS (29
-checks, the record included) and every project check passed. `signoff run
---record` on r22's database wrote `runs/signoff.csv`, and `signoff run
---release` on it ended SIGNOFF PASS (29 checks). Later commits change only
-documents, records and project checks (`make test-enable`, `make
-prove-mutants`); the RTL and the flow are those of `161803f`. r23 repeated
-the release run at `bc09c19` with `signoff` 1.6d: SIGNOFF PASS in the full
-run, with `--release` and with `--record`, every project check passing and
-r22's figures. r24 gave r23's final database byte for byte at six threads
-(`runs/r23_repeat.rst`).
+**Release 1.2** is at commit `2aa851c`, and **it is not signed off**.
+Its release run r26 is `make signoff` in an empty build folder of a clean
+clone at that commit. Release 1.2 adds 67 spare cell clusters, an ID
+version field driven by tie cells, and a metal-only ECO stage (`make eco`).
+The function, the bench and the latency are unchanged from 1.1.
 
-Release 1.1 brings coarse search within the specification's 15% of
-fine-scan standard-cell power (14.9%, from 17.5% in 1.0). The `core_clk`
-root gates stand at the clock entry, which moved with `core_rst_n` to the
-middle of the south edge, so that the full-rate part of the clock ends
-there and each unit's distribution toggles only in the cycles that the unit
-needs (`runs/entry_gate_estimate.rst`, `runs/r17_short_clock.rst`,
-`runs/r22_release_1_1.rst`). The function, the bench and the latency are
-those of 1.0, which stays buildable from commit `ea4eac7`
-(`doc/release_notes.rst`). The RTL was frozen at commit `08bbbe5` and
-changed for sign-off's setup and crossings checks (S7, S8) and for release
-1.1 (review findings P1 to P8 and Q1 to Q7; doc/specification.rst, RTL
-freeze). The table gives every target against r22's figures (the bench
-rows from the bench runs of the same sign-off run); the picture is r22's
-routed layout.
+r26's `signoff run` failed two checks, both listed in `signoff/pending`:
+- setup, by 0.027 ns on one root-gate enable;
+- `core_clk` port skew, 0.731 ns against 0.5.
+
+The project's clock report also misses the specification's `core_clk` skew target: 1.257 ns against 0.80. The cause is the SB gate's branch in the register block, which arrives late once the spares stand in the layout before the tree is built (`runs/d1_spares.rst`, `runs/r26_release_1_2.rst`).
+
+Release 1.1, at commit `161803f`, stays the signed-off release. Its release run is r22, repeated by r23 (`doc/release_notes.rst`).
+
+The table gives every target against r26's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r26's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| bins per channel | 6 to 8 | 8 | r22, bench `workload` |
-| bin updates per sample period | 16 x BINS = 128 | 128 | r22, bench `workload` |
-| latency, last sample to last channel record | at most 144 cycles | 136 | r22, bench `workload` |
-| core_clk setup, slow corner, extracted | met at 6.944 ns | +0.039 ns (typical +1.447, fast +2.114); flow's final report +0.039 ns | r22 sign-off |
-| hold, every corner and mode | met | +0.087 ns (fast) | r22 sign-off |
-| root gate enables, slow corner | met | worst +0.039 ns over the 23 gates on full-rate nets | r22, flow's final report |
-| clock-pin slew, typical corner | at most 150 ps | 70 ps, 0 of 5,369 pins over | r22 sign-off |
-| port skew | at most 0.5 ns | 0.469 ns (core_clk), 0.306 ns (axi_clk) | r22 sign-off |
-| slew, load and fanout | within Liberty's limits | no miss | r22 sign-off |
-| reset synchronizers (crossings) | first stage feeds one flop | pass | r22 sign-off |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | r22 |
-| DRC and LVS (kit decks) | clean | pass | r22 sign-off |
-| static IR drop | at most 3% per rail | 0.079% (VSS), 0.074% (VDD) | r22 sign-off |
-| power, fine-scan workload | reported | 54.1 mW (34.5 mW in the SRAMs, 7.4 mW clock) | r22 sign-off |
-| coarse / fine standard-cell power | at most 15% | 14.9% (1.0: 17.5%) | r22, own check |
-| hover / fine standard-cell power | at most 40% | 27.0% | r22, own check |
-| flops behind clock gates | at least 90% | 99.8% | r22, own check |
-| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | 0.765 ns, 0.392 ns | r22, own check |
-| SRAM clock lead over read registers | 0.3 to 0.8 ns slow, positive fast | 0.50 to 0.77 ns slow, 0.20 to 0.31 ns fast | r22, own check |
-| hold cells on SRAM inputs | at most one per input (524) | 206 | r22, own check |
-| test enables on their built tree | every gate | every gate | r22, own check |
-| TopMetal2 | none | none | r22, own check |
-| abstract at an empty top | placed and routed clean | 433 of 433 pins, overflow 0, 0 violations, 0 TM2.bR markers | r22, own check |
-| scan shift on the final netlist | every chain shifts | 8 chains, 5,369 flops | r22, own check |
-| placed cells | about 32,000 | 40,871 (tree, repair and hold buffers included), 28,715 synthesized | r22 sign-off |
-| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, core 1946.88 x 1145.34 um, 53.0% start, 63.8% final | r22 |
-| coverage | at least 90% | 99.2% lines, 96.3% branches | r22 sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, 16 of 20 | r22 sign-off |
+| bins per channel | 6 to 8 | 8 | r26, bench `workload` |
+| bin updates per sample period | 16 x BINS = 128 | 128 | r26, bench `workload` |
+| latency, last sample to last channel record | at most 144 cycles | 136 | r26, bench `workload` |
+| core_clk setup, slow corner, extracted | met at 6.944 ns | **-0.027 ns, 1 of 11,536 endpoints (open)**; 1.1: +0.039 | r26 sign-off |
+| hold, every corner and mode | met | met; flow's final report +0.054 ns (fast) | r26 sign-off |
+| port skew | at most 0.5 ns | **0.731 ns core_clk at the slow corner (open)**; 1.1: 0.469 | r26 sign-off |
+| slew, load and fanout | within Liberty's limits | no miss | r26 sign-off |
+| reset synchronizers (crossings) | first stage feeds one flop | pass | r26 sign-off |
+| routing, antennas | no violation | pass | r26 sign-off |
+| static IR drop | at most 3% per rail | pass | r26 sign-off |
+| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | **1.257 ns (open)**, 0.455 ns | r26 layout, clock report of e1 (same untouched nets) |
+| coarse / fine standard-cell power | at most 15% | 14.8% at the tree stage; final not measured | r25 tree stage |
+| hover / fine standard-cell power | at most 40% | 26.9% at the tree stage | r25 tree stage |
+| spare clusters | about 60 on a 150 um grid | 67 clusters, 1,480 cells, all in place at every stage | r26 |
+| free loads for a spare flop | one on each reset net and clock leaf | reset nets all; clock leaves 1,282 of 1,301 | r26 flow report |
+| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r26 netlist, bench |
+| metal-only ECO, version re-tie (e1) | SIGNOFF PASS on its own configuration | 2 re-ties, 4 nets rerouted, 41,081 untouched nets identical; inherits r26's misses | e1 |
+| metal-only ECO, late fix (e2) | SIGNOFF PASS on its own configuration | **patch of 1 flop and 14 gates proved, not routed (DRT-1231 beside held clock wiring), listed miss** | e2 |
+| coverage | at least 90% | pass | r26 sign-off |
+| mutants | 85% of all, 70% of control | pass | r26 sign-off |
+| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r26 |
 
 ## What is closed and what is open
 
-Closed on r22 (every check of `signoff run` and every project check):
+Release 1.2, closed:
+
+- The version field comes from one tie cell a bit (`u_version`). Synthesis
+  and the flow keep the cells under their RTL names, and a re-tie is a net
+  edit (e1).
+- The spares stage places 67 clusters in free sites after detailed
+  placement, before the tree, without moving a logic cell, and every later
+  stage checks that they are all still in place. The constrained check,
+  the floorplan and chain check, the scan-shift trace, the gated-flop
+  figure and the power split set apart `spare_*` by name. `make
+  check-spares` and `make check-spares-selftest` run in CI, and the
+  self-tests plant an unclocked, unchained functional flop beside the
+  spares.
+- The covering assertions hold from a random two-state start. `make
+  covering-random-start` (in CI) runs every bench run at five seeds, and
+  its self-test plants two faults. On release 1.1 the resets run fired at
+  168 of 300 seeds with Verilator 5.046. `make selftest-covering` still
+  catches 92 of 92 planted faults, and the synthesized netlist is
+  unchanged.
+- `make eco ECO=NAME` runs the metal-only ECO stage. On r26, e1 (the
+  version re-tie) changed 4 nets and only Metal2 to Metal4 and Via1 to
+  Via3. Every cell, pin and untouched net was left as released.
+- r26's `signoff run` passed design, size, structure, placement, bench,
+  antenna, grid, crossings, coverage, parasitics, electrical, corners,
+  equivalence, gate-level simulation, exceptions, constrained, sdc, macros,
+  routing, power, IR drop and mutants.
+
+Release 1.2, open:
+
+- Setup misses by 0.027 ns on one root-gate enable.
+- `core_clk` port skew is 0.731 ns against 0.5.
+- `core_clk` skew is 1.257 ns against 0.80. The SB gate's branch arrives
+  late in d1 and r26 alike. Building clock leaves at seven (d1) or eight
+  (r26) made no difference. Two attempts have missed, and the fixes not
+  yet tried are listed in `runs/r26_release_1_2.rst`.
+- SB_S's clock lead is 0.258 ns at the slow corner, against 0.3 to 0.8.
+- e2, the late-fix trial, is a listed miss. Its patch (one flop and 14
+  gates) was proved and found spares within reach. It did not route: the
+  router found no access point to a load pin of a net that the patch reads,
+  next to held clock wiring, which the stage never releases.
+  (`runs/e2_pen_seen.rst`).
+- e1 cannot end SIGNOFF PASS, because it inherits r26's misses.
+- Clock leaves keep a free load on 1,282 of 1,301 nets, not on every one
+  as the plan asked. The skew trim needs the eighth load on the other 19.
+- A used spare flop is not stitched into a scan chain.
+- Not finished when this was written: the checks of r26's `signoff run`
+  after mutants (drc, lvs, rtl and record), `signoff run --release`, and
+  `make signoff`'s project checks. Because of that, the final coarse/fine
+  and hover/fine ratios of 1.2 are not measured. `runs/signoff.csv` and
+  the hand-off views named in the integration notes are still r22's.
+
+Release 1.1, closed on r22 (every check of `signoff run` and every project check):
 
 - Specification, interface, review table, integration notes and release
   notes (`doc/`), with the release 1.1 reviews (P1 to P8, Q1 to Q7).
@@ -115,7 +147,7 @@ Closed on r22 (every check of `signoff run` and every project check):
   placer takes no seed (OpenROAD's `global_placement` and
   `detailed_placement` have none), so there is no seed to vary.
 
-Open:
+Release 1.1, open (still open in 1.2):
 
 - Two mutants survive sign-off's draw over all modules, and four in
   control logic (doc/design_review.rst, Surviving mutants). The bench is
@@ -125,13 +157,6 @@ Open:
   `scan_en` high. `make prove-mutants` proves the other five equivalent
   to the RTL. Sign-off's count still has all six surviving, since its
   draw runs the bench alone.
-- With a random two-state start (Verilator, seeds 2, 3, 5, 7 and 42), the
-  covering assertions stop the run on the first or second `core_clk` edge,
-  before the reset has passed its synchronizer (the ingress root gate, the
-  old-sample gate and the AXI control gate). The bench and the four-state
-  checks start from unknown or zero values and do not see it. The
-  assertions were written for known violations from time 0 and were not
-  changed.
 - No bench run aborts a window in its first period while the previous
   readout runs, so the bench leaves the bank gate's deferred-context term
   unexercised (review finding Q2); the covering proof covers it.
@@ -162,19 +187,26 @@ platform files in `$FLOW_HOME`. The test command, which CI runs through
 It runs `signoff run signoff/emr_demod.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supplies, floorplan targets
-and the floorplan check's own failing-input test), the covering proof, the
-test-enable check, and `signoff run --early` on the placed database.
+and the floorplan check's own failing-input test), the flow on to the
+spares stage with the constrained and floorplan checks and their self-test
+there, the covering proof, the covering assertions from random two-state
+starts, the test-enable check, and `signoff run --early` on the placed
+database. On a clean clone with other jobs on the machine it took 16
+minutes.
 
 | target | what it makes |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan replacement and stitching, placement, in `build/flow/` (`FLOW_OUT=` for another folder) |
+| `make spares` | the spare clusters in free sites after scan, with `make check-spares` and its self-test |
 | `make finish` | clock trees, routing with two rounds of repair on extracted parasitics, fill, the final database and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own corner), netlist, SPEF at the maximum and minimum RC corners, SDC of each mode, with the abstract check and the comparison of the models with the block's own timing |
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
 | `make power-cts` | the power ratios and their split on the tree stage's netlist with placement parasitics, before routing |
 | `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables, mutant proofs' miters) run on a copy with a fault planted in it |
+| `make covering-random-start` | every bench run from random two-state starts at five seeds, with the covering assertions active |
+| `make eco ECO=NAME` | the metal-only ECO of `eco/NAME/patch.diff` on the released database (`RELEASE_FLOW=`, default `build/flow`), in `build/eco/NAME/`, and its sign-off run on `signoff/emr_demod_eco.toml`; `make eco-selftest` and `make eco-patch-selftest` plant faults against its comparison, spare check and patch proof |
 | `make prove-mutants` | the equivalence proofs of the surviving mutants, with the proofs that their miters rest on |
-| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof, the test-enable check and the mutant proofs, which came after r23); every check runs, and the target fails at the end if any failed |
+| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof, the test-enable check, the mutant proofs and the covering assertions from random starts); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
@@ -184,5 +216,5 @@ A sign-off run of another flow folder takes `-D flow=PATH`.
 - `doc/interface.rst`: ports, registers, record formats and the outcome where requests meet.
 - `doc/design_review.rst`: the review findings and what covers each, and the surviving mutants.
 - `doc/integration.rst`: what the chip top must provide and what it receives.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain and what 1.1 changed, the commits and runs they rest on, and what is open.
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain and what each changed, the commits and runs they rest on, and what is open.
 - `runs/`: the table of runs and a record of each run that decided something.
