@@ -38,7 +38,20 @@ Sign-off
 
 ``make eco`` stops at the clock report, which fails on the skew inherited
 from r26 (1.257 ns against 0.80). ``make eco-signoff`` was run on its own:
-@@E1SIGNOFF@@
+its checks that had ended when this record was
+written passed but slack, which fails on r26's one setup miss::
+
+    PASS  lock, design, size, structure, placement, antenna, crossings,
+          equiv (6 of 6), grid, parasitics, electrical, corners, bench
+          (16 of 16, the patched bench with its cases), power, coverage,
+          routing
+    PASS  frozen       9 of 9 items passed
+    FAIL  slack        38 of 39 items passed
+
+``frozen`` compared e1 with r26's database: no cell added, removed, moved
+or resized, the base layers, pins, pin order and outline kept. The clocks,
+DRC, LVS and the remaining checks had not ended, and the clocks check will
+fail on r26's port skew.
 
 Not checked
 -----------

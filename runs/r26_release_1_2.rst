@@ -32,11 +32,11 @@ database, whose every untouched net equals r26's) gave::
     MISS: core_clk skew 1.257 ns at the slow corner, over its target of 0.80 ns
     MISS: u_sb_s.u_macro leads by 0.258 ns at the slow corner, not 0.3 to 0.8
 
-Every other check of the run up to the IR drop passed: design, size,
+Every other check of the run that had ended passed: design, size,
 structure (the spares need no entry), placement, bench, antenna, grid,
 crossings, coverage, parasitics, electrical, corners, equivalence,
-gate-level simulation, exceptions, constrained, sdc, macros, routing, power
-and IR drop. The spares stage placed 67 clusters and every later stage found
+gate-level simulation, exceptions, constrained, sdc, macros, routing,
+power, IR drop, mutants, the RTL comparison and LVS. The spares stage placed 67 clusters and every later stage found
 them in place. No reset net holds more than seven loads; 19 of 1,301 clock
 leaves hold eight::
 
@@ -81,6 +81,7 @@ spare cells                                 0           1,480
 Not checked
 -----------
 
-The checks of ``signoff run`` after the IR drop, the project checks of
+The checks of ``signoff run`` after LVS (DRC and the record among them),
+the project checks of
 ``make signoff`` and ``signoff run --release`` and ``--record`` had not
 ended when these documents were written; ``runs/signoff.csv`` stays r22's.

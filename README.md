@@ -77,7 +77,7 @@ Release 1.2, closed:
 - r26's `signoff run` passed design, size, structure, placement, bench,
   antenna, grid, crossings, coverage, parasitics, electrical, corners,
   equivalence, gate-level simulation, exceptions, constrained, sdc, macros,
-  routing, power, IR drop and mutants.
+  routing, power, IR drop, mutants, the RTL comparison and LVS.
 
 Release 1.2, open:
 
@@ -98,7 +98,8 @@ Release 1.2, open:
   as the plan asked. The skew trim needs the eighth load on the other 19.
 - A used spare flop is not stitched into a scan chain.
 - Not finished when this was written: the checks of r26's `signoff run`
-  after mutants (drc, lvs, rtl and record), `signoff run --release`, and
+  after LVS and the RTL comparison (both passed), such as DRC and the
+  record, `signoff run --release`, and
   `make signoff`'s project checks. Because of that, the final coarse/fine
   and hover/fine ratios of 1.2 are not measured. `runs/signoff.csv` and
   the hand-off views named in the integration notes are still r22's.
