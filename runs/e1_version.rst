@@ -39,7 +39,7 @@ Sign-off
 ``make eco`` stops at the clock report, which fails on the skew inherited
 from r26 (1.257 ns against 0.80). ``make eco-signoff`` was run on its own:
 its checks that had ended when this record was
-written passed but slack, which fails on r26's one setup miss::
+written passed but slack and clocks, which fail on r26's misses::
 
     PASS  lock, design, size, structure, placement, antenna, crossings,
           equiv (6 of 6), grid, parasitics, electrical, corners, bench
@@ -47,11 +47,12 @@ written passed but slack, which fails on r26's one setup miss::
           routing
     PASS  frozen       9 of 9 items passed
     FAIL  slack        38 of 39 items passed
+    FAIL  clocks       14 of 16 items passed
 
 ``frozen`` compared e1 with r26's database: no cell added, removed, moved
-or resized, the base layers, pins, pin order and outline kept. The clocks,
-DRC, LVS and the remaining checks had not ended, and the clocks check will
-fail on r26's port skew.
+or resized, the base layers, pins, pin order and outline kept. The clocks
+check fails on r26's port skew, as the release does. DRC, LVS and the
+remaining checks had not ended.
 
 Not checked
 -----------
