@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling, twice the 32,000-cell estimate
+cells = 32000                  # planned size, the requirements' estimate
 
 [limits]
 ir_drop_pct = 3
