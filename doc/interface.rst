@@ -190,7 +190,8 @@ Registers
 ---------
 
 Offsets are bytes. Shadow registers take effect at the next commit (see
-``APPLY``). Reset values are given in hex.
+``APPLY``). Reset values are given in hex. Bits outside the listed fields read
+0, and writes to them are ignored.
 
 =======  ==============  ======  =========  =====================================================================
 offset   name            access  reset      fields
@@ -230,6 +231,8 @@ Reading a shadow register returns the shadow value. The active set is seen
 through STATUS[5:4] and the ``fe_`` outputs. STROBE_ERRORS (WC) is cleared by
 a write with byte strobe 0 or 1 set, whatever the data, and a read leaves it.
 An error counted in the cycle of the clearing write leaves the count at 1.
+An event in the cycle of the write that clears its IRQ_STATUS bit leaves the
+bit set.
 RESULT_POS and RESULT_PEN copy the fields of the latest frame records, so
 they read 0 after a pen-absent frame.
 
@@ -291,7 +294,7 @@ bits     field
 1:0      mode of the frame
 =======  =======================================================================
 
-Frame record B (type 2), right after record A:
+Frame record B (type 2), right after record A except after an overrun:
 
 =======  =======================================================================
 bits     field
@@ -359,7 +362,10 @@ Where requests meet
        just before that cycle.
    * - a new channel or frame result against an unsent summary
      - the new result replaces the unsent one in its queue place, with the
-       overrun flag set in a channel record, and IRQ_STATUS[2] is set.
+       overrun flag set in a channel record, and IRQ_STATUS[2] is set. A
+       frame record that replaces an unsent one takes its queue place, so
+       after an overrun a record B can leave before its frame's channel
+       records and record A. The frame number pairs A and B.
    * - ``mcu_rec_ready`` against a new record
      - a record transfers at each rising edge with valid and ready high; the
        next record is loaded in that same edge.
@@ -373,3 +379,6 @@ Where requests meet
    * - THRESHOLD write against a frame
      - the readout uses the value at each channel's readout (qualify), and
        the presence decision the value at frame end.
+   * - PRESS_ZERO write against a frame
+     - the tracker uses the value at its step of the frame-end work, so a
+       write during that work may or may not reach that frame.

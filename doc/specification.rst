@@ -91,7 +91,8 @@ registered strobe is high is phase 0 of a sample period.
 The block keeps its own sample timer, a phase counter from 0 to 63 that runs
 free. The timer is aligned (its phase forced to 0 by a registered strobe) only
 while the sequencer is idle: in stop mode, after reset until the first slot,
-and in the resync state after a strobe error. No readout pass runs in such a
+after a commit in stop mode until the first slot, and in the resync state
+after a strobe error. No readout pass runs in such a
 period. The cycle of the aligning strobe counts as phase 0 and starts a
 period, and the timer reads 1 in the next cycle. While a scan runs, the lane
 schedule follows the timer alone.
@@ -449,7 +450,8 @@ high) and a guard time of GUARD periods. BURST, SETTLE and GUARD may be zero.
 and is zero otherwise. ``fe_tx_coil`` carries TX_COIL during the burst.
 ``fe_tx_drive`` is a square wave during the burst, high for TX_HALF cycles and
 low for TX_HALF cycles, starting high on the burst's first cycle, and low
-otherwise.
+otherwise. The ``fe_`` outputs change at the start of phase 0, the cycle in
+which the registered strobe is high.
 
 Modes:
 
@@ -481,7 +483,10 @@ apply-pending clears. The commit instants are:
 * in the resync state, the aligning strobe, when the aborted window was the
   last of its frame.
 
-The new settings take effect from the next period. A write that lands in the
+The new settings take effect from the next period. Until the first slot
+after a commit in stop mode, every registered strobe aligns the timer, and the
+first slot starts at the first period start (a timer wrap or an aligning
+strobe) at least one full period after the commit instant. A write that lands in the
 same cycle as a commit instant waits for the next one. Frames therefore
 always complete, and a window always has exactly 128 processed samples or is
 aborted by a strobe error.
@@ -518,7 +523,9 @@ gets its overrun flag set. Frame records have no such field. The east output
 register loads the next record whenever it is empty or ``mcu_rec_ready`` is
 high, and ``mcu_rec_ready`` drives that load enable directly, so no record is
 lost or repeated. A summary written in one cycle can be in the east output
-register at the end of the next. A summary that leaves for the east output
+register at the end of the next. A frame record that replaces an unsent one
+takes its queue place, so after an overrun a record B can leave before its
+frame's channel records and record A. The frame number pairs A and B. A summary that leaves for the east output
 register in the cycle of a new result for it is sent as it was, and the new
 result is queued afresh.
 
