@@ -131,7 +131,7 @@ module emr_registers #(
   localparam logic [1:0] ACCESS_ACK     = 2'd2;
 
   logic [1:0] access_state;
-  logic       abandoned;      // the AXI side withdrew the request during an SB access
+  logic       reload_held;    // a reload waits for a withdrawn SB access
 
   logic       take;
   logic [2:0] region;
@@ -323,13 +323,18 @@ module emr_registers #(
   assign apply_write  = written(REG_APPLY) & axi_wstrb[0] & axi_wdata[0];
   assign reload_write = written(REG_COMMAND) & axi_wstrb[0] & axi_wdata[0];
 
-  // An APPLY in the commit cycle sets the flag again, so it waits for the next commit
+  // An APPLY in the commit cycle sets the flag again, so it waits for the next commit.
+  // A reload that meets an SB access still running for a withdrawn request
+  // is held until that access ends, so a baseline write taken before it
+  // cannot land after it.
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_pending  <= 1'b0;
       reload_request <= 1'b0;
+      reload_held    <= 1'b0;
     end else begin
-      reload_request <= reload_write;
+      reload_request <= (reload_write | reload_held) & ~sb_request;
+      reload_held    <= (reload_write | reload_held) & sb_request;
       if (apply_write) begin
         apply_pending <= 1'b1;
       end else if (commit_event) begin
@@ -464,7 +469,7 @@ module emr_registers #(
   logic sb_take;
   logic sb_clk;
 
-  assign sb_take = take & sb_hit;
+  assign sb_take = take & sb_hit & ~sb_request & ~reload_held;
 
   emr_clock_gate u_sb_gate (
     .clk         (root_clk),
@@ -497,18 +502,22 @@ module emr_registers #(
   logic answer;
   logic response_clk;
 
-  assign answer = register_access | (sb_ack & (access_state == ACCESS_SB) & ~abandoned & axi_request);
+  assign answer = register_access | (sb_ack & (access_state == ACCESS_SB) & axi_request);
 
+  // A request withdrawn by an AXI reset leaves its SB access to end alone,
+  // with no answer. Register accesses go on meanwhile, and only the next SB
+  // access waits for sb_request to fall.
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
-      abandoned    <= 1'b0;
       sb_request   <= 1'b0;
       core_ack     <= 1'b0;
     end else begin
+      if (sb_ack) begin
+        sb_request <= 1'b0;
+      end
       case (access_state)
         ACCESS_IDLE: begin
-          abandoned <= 1'b0;
           if (sb_take) begin
             sb_request   <= 1'b1;
             access_state <= ACCESS_SB;
@@ -519,12 +528,10 @@ module emr_registers #(
         end
         ACCESS_SB: begin
           if (!axi_request) begin
-            abandoned <= 1'b1;
-          end
-          if (sb_ack) begin
-            sb_request   <= 1'b0;
-            core_ack     <= answer;
-            access_state <= answer ? ACCESS_ACK : ACCESS_IDLE;
+            access_state <= ACCESS_IDLE;
+          end else if (sb_ack) begin
+            core_ack     <= 1'b1;
+            access_state <= ACCESS_ACK;
           end
         end
         default: begin
@@ -559,7 +566,7 @@ module emr_registers #(
 
   // Every flop of the block changes only on an access, an event or the end of reset
   assign root_enable = core_in_reset | axi_request | core_ack | (access_state != ACCESS_IDLE)
-                     | reload_request | commit_event | strobe_error_event | frame_done
+                     | sb_request | reload_held | reload_request | commit_event | strobe_error_event | frame_done
                      | overrun_event | frame_write;
 
   // CLOCK GATE COVERING

@@ -62,7 +62,7 @@ module emr_sequencer (
   localparam logic [2:0] SEG_GUARD   = 3'd4;
   localparam logic [2:0] SEG_DRAIN   = 3'd5;  // readout of an aborted window
   localparam logic [2:0] SEG_RESYNC  = 3'd6;  // waiting for a strobe
-  localparam logic [2:0] SEG_ALIGNED = 3'd7;  // idle period started by the aligning strobe
+  localparam logic [2:0] SEG_ALIGNED = 3'd7;  // idle period started by a strobe in resync
 
   // SAMPLE TIMER
 
@@ -72,12 +72,12 @@ module emr_sequencer (
   logic [2:0]  segment;
   logic [7:0]  count;           // periods into the segment, window position p
   logic        readout_on;      // the described period runs a readout pass
+  logic        idle_ending;     // the period that ends in phase 63 can be aligned
 
   logic        alignable;
   logic        align_now;
   logic        advance;
 
-  assign alignable = (segment == SEG_RESYNC) | ((segment == SEG_IDLE) & ~readout_on);
   assign align_now = strobe_q & alignable;
   assign advance   = (phase == 6'd62) & ~align_now;
 
@@ -138,6 +138,19 @@ module emr_sequencer (
   end
 
   assign active_mode = mode;
+
+  // ALIGNMENT
+  // In phase 63 a strobe still falls in the ending period, while the period
+  // state already describes the next one. It aligns the timer only when both
+  // are idle, because the next period's control is fixed from phase 63 on.
+  logic idle_described;         // the described period can be aligned
+  logic idle_running;           // so can the period that the timer is in
+
+  assign idle_described = (segment == SEG_RESYNC)
+                        | ((segment == SEG_IDLE) & ~readout_on)
+                        | ((segment == SEG_ALIGNED) & (mode == MODE_STOP));
+  assign idle_running   = (phase != 6'd63) | idle_ending;
+  assign alignable      = idle_described & idle_running;
 
   // SLOT AND FRAME STATE
 
@@ -308,7 +321,8 @@ module emr_sequencer (
                     & (((segment == SEG_GUARD) & guard_done)
                     |  ((segment == SEG_WINDOW) & window_done & (guard == 8'd0)));
 
-  assign commit_instant = ((segment == SEG_IDLE) & ((phase == 6'd0) | align_now))
+  assign commit_instant = ((segment == SEG_IDLE) & (phase == 6'd0))
+                        | ((segment == SEG_IDLE | segment == SEG_ALIGNED) & align_now)
                         | ((segment == SEG_WINDOW | segment == SEG_GUARD) & (phase == 6'd0) & slot_final)
                         | ((segment == SEG_RESYNC) & align_now & resync_frame_end);
   assign commit         = commit_instant & apply_pending;
@@ -330,6 +344,7 @@ module emr_sequencer (
       segment          <= SEG_IDLE;
       count            <= 8'd0;
       readout_on       <= 1'b0;
+      idle_ending      <= 1'b1;
       slot_index       <= 3'd0;
       slot_active      <= 1'b0;
       frame_step       <= 1'b0;
@@ -347,13 +362,17 @@ module emr_sequencer (
       if (commit) begin
         restart <= 1'b1;
       end
+      // A strobe that aligns in resync starts the one idle period before the
+      // next slot. In stop mode and before the first slot the period stays
+      // idle, so a later strobe can align the timer again.
       if (align_now) begin
-        segment <= SEG_ALIGNED;
+        segment <= (segment == SEG_RESYNC) ? SEG_ALIGNED : SEG_IDLE;
       end else if (advance) begin
-        segment    <= segment_next;
-        count      <= count_next;
-        readout_on <= window_end | window_abort;
-        error_flag <= 1'b0;
+        segment     <= segment_next;
+        count       <= count_next;
+        readout_on  <= window_end | window_abort;
+        idle_ending <= idle_described;
+        error_flag  <= 1'b0;
         if (window_abort) begin
           fresh_pending    <= 1'b1;
           resync_frame_end <= slot_last;
@@ -507,7 +526,7 @@ module emr_sequencer (
   assign next_readout_bank = readout_bank;
 
   assign strobe_error_event = error_now;
-  assign resync             = (segment == SEG_RESYNC);
+  assign resync             = (segment == SEG_RESYNC) & idle_running;
 
   // FRONT END
 
