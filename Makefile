@@ -129,13 +129,13 @@ include scripts/power.mk
 include formal/formal.mk
 include formal/mutants/mutants.mk
 include scripts/test_enable.mk
-include eco/eco.mk
 
 # SIGN-OFF
 # The signoff command judges what the flow built; each partial run has its
 # own output folder, since a run empties its folder first.
 SIGNOFF := signoff run signoff/emr_demod.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
@@ -166,7 +166,7 @@ handoff: finish views
 # the end if any of them failed.
 signoff: handoff
 	@failed=""; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) -k backend-checks || failed="$$failed backend-checks"; \
 	$(MAKE) top-check || failed="$$failed top-check"; \
 	$(MAKE) -k project-checks NETLIST=$(FLOW_OUT)/final.v || failed="$$failed project-checks"; \
