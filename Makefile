@@ -25,7 +25,7 @@ endef
 
 .PHONY: all synth floorplan pdn global_place place picture flow-ci \
   check-sdc check-floorplan check-floorplan-selftest check-spares check-spares-selftest clean-flow \
-  bench ci early signoff handoff
+  bench bench-bins6 ci early signoff handoff
 
 all: place
 
@@ -140,6 +140,17 @@ SIGNOFF_FLAGS ?=
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
+# The bench at BINS = 6 runs on a copy of the sources with that default.
+BINS6_TREE := build/bins6
+bench-bins6:
+	rm -rf $(BINS6_TREE) && mkdir -p $(BINS6_TREE)
+	git ls-files -z | xargs -0 cp --parents -t $(BINS6_TREE)
+	sed -i 's/parameter int BINS = 8/parameter int BINS = 6/' $(BINS6_TREE)/rtl/emr_demod.sv
+	grep -q 'parameter int BINS = 6' $(BINS6_TREE)/rtl/emr_demod.sv
+	cd $(BINS6_TREE) && $(SIGNOFF) --only design,bench --out $(CURDIR)/build/signoff/bench6 -j $(SIGNOFF_JOBS)
+	@grep -q '"bench_bins_per_channel": 6' build/signoff/bench6/report.json \
+	  || { echo "bench-bins6: the bench did not run at BINS = 6"; exit 1; }
+
 early: $(FLOW_OUT)/global_place.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
@@ -149,6 +160,7 @@ early: $(FLOW_OUT)/global_place.odb
 # early constraint check on the placed database.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
+	$(MAKE) bench-bins6
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-spares

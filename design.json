@@ -43,11 +43,11 @@
       "+test=selection",
       "+test=baseline",
       "+test=edges",
-      "+test=commit",
+      "+test=commit,commit_realign",
       "+test=backpressure",
       "+test=idle",
-      "+test=strobe",
-      "+test=sbaccess"
+      "+test=strobe,strobe_stray",
+      "+test=sbaccess,axi_reset_register"
     ]
   },
   "spec": "doc/specification.rst",

@@ -197,12 +197,13 @@ class Window:
 
 
 class Period:
-    def __init__(self, start, role, fe, mask, half=0):
+    def __init__(self, start, role, fe, mask, half=0, length=PERIOD):
         self.start = start
         self.role = role
         self.fe = fe
         self.mask = mask
         self.half = half
+        self.length = length
 
 
 FE_ALL = (1 << 42) - 1
@@ -262,6 +263,7 @@ class Sequencer:
         slot = slot_period = frame_position = 0
         window = None
         aborted_last = False
+        primed_from = None
 
         start = self.next_strobe(begin + 4)
         while start is not None and start < stop:
@@ -275,12 +277,16 @@ class Sequencer:
             if state == "resync" and self.next_strobe(start) == start:
                 state = "aligned"
                 self.resync[-1][1] = start
+            # after a commit in stop mode every strobe aligns the timer until the first slot, which starts a
+            # full period or more after the commit instant
+            if state == "primed" and start >= primed_from + PERIOD:
+                state = "scan"
             length = PERIOD
             fe, mask = 0, FE_ALL & ~FE_IRQ & ~FE_TX_COIL
             role = (state,)
             commit = False
 
-            if state in ("stop", "resync"):
+            if state in ("stop", "resync", "primed"):
                 commit = pending and state == "stop"
                 nxt = self.next_strobe(start + 1)
                 if nxt is not None and nxt < start + PERIOD:
@@ -356,7 +362,7 @@ class Sequencer:
 
             if length > 32 and start + 40 < stop:
                 half = active.tx_half if role[0] == "burst" else 0
-                self.periods.append(Period(start, role, fe, mask, half))
+                self.periods.append(Period(start, role, fe, mask, half, length))
             if commit:
                 active = Settings(shadow)
                 pending = False
@@ -388,7 +394,8 @@ class Sequencer:
                     state = "scan" if active.mode else "stop"
             elif state == "stop":
                 if commit and active.mode:
-                    state = "scan"
+                    state = "primed"
+                    primed_from = start
                     slot = slot_period = frame_position = 0
             elif state == "scan":
                 slot_period += 1
@@ -715,6 +722,9 @@ class Run:
         self.ops = []
         self.resets = []               # (assert cycle, release cycle, kind, offset_ps)
         self.ready = []                # (cycle, mode) for mcu_rec_ready: 0 high, 1 low, 2 toggle, 3 random
+        self.edges = False             # also check the fe_ outputs in the first and last cycle of every period
+        self.probes = []               # further cycles at which the fe_ outputs are checked
+        self.settle = None             # cycles after a commit from which STATUS and the IRQ are certain
         self.warnings = []
 
     def core_resets(self):
@@ -766,7 +776,15 @@ class Run:
             events.append((cycle, 1, "ready", mode))
         for period in seq.periods:
             if period.start + 40 < self.end:
-                events.append((period.start + 32, 4, "fe", period))
+                events.append((period.start + 32, 4, "fe", (period, False)))
+        cycles = set()
+        if self.edges:
+            cycles.update(c for p in seq.periods for c in (p.start, p.start + p.length - 1))
+        cycles.update(self.probes)
+        for t in sorted(cycles):
+            period = [p for p in seq.periods if p.start <= t < p.start + p.length]
+            if period and period[0].start + 32 != t and t + 40 < self.end:
+                events.append((t, 4, "fe", (period[0], True)))
         for c in seq.commits:
             events.append((c, 1, "commit", c))
         events.sort(key=lambda e: (e[0], e[1]))
@@ -779,7 +797,7 @@ class Run:
             if w.error:
                 irq_zones.append((w.error_cycle - 2, w.error_cycle + 200))
         for c in seq.commits:
-            irq_zones.append((c - 2, c + 80))
+            irq_zones.append((c - 2, c + (80 if self.settle is None else self.settle)))
         for a, r, kind, _ in self.resets:
             irq_zones.append((a - 2, r + 200))
         # AXI reads are ordered after earlier writes, so only the pin sees these as open
@@ -818,8 +836,10 @@ class Run:
             elif kind == "op":
                 self.do_op(item, block, seq, readout_zones, frame_zones)
             elif kind == "fe":
-                period = item
+                period, edge = item
                 value, mask = period.fe, period.mask
+                if edge:
+                    mask &= ~FE_DRIVE
                 irq = int(bool(block.irq_status & block.regs["IRQ_ENABLE"]))
                 t = cycle
                 if not any(lo - 4 <= t <= hi + 4 for lo, hi in pin_zones):
@@ -841,7 +861,9 @@ class Run:
         if commits:
             c = commits[-1]
             mode = seq.commit_modes[c]
-        if any(abs(t - c) < 140 for c in seq.commits):
+        if self.settle is None and any(abs(t - c) < 140 for c in seq.commits):
+            mask &= ~0x33
+        if self.settle is not None and any(t - self.settle < c < t + 16 for c in seq.commits):
             mask &= ~0x33
         applies = [op for op in self.ops if op.register() == "APPLY" and op.write and begin <= op.cycle]
         last_commit = commits[-1] if commits else begin

@@ -90,6 +90,10 @@ class Case:
         self.idle_noise = None
         self.power = (0, 0)
         self.cursor = 100
+        self.spacing = 48               # least distance between ops
+        self.edges = False
+        self.probes = []
+        self.settle = None
 
     # time
     def phase0(self, period):
@@ -164,6 +168,9 @@ class Case:
         run.ops = copy.deepcopy(self.ops)
         run.resets = list(self.resets)
         run.ready = [(entry[0], entry[1]) for entry in self.ready if entry[2:] in ((), (bins,))]
+        run.edges = self.edges
+        run.probes = list(self.probes)
+        run.settle = self.settle
         return run
 
     def samples(self, seq):
@@ -243,7 +250,7 @@ class Case:
     def check_spacing(self):
         ops = sorted(self.ops, key=lambda o: o.cycle)
         for before, after in zip(ops, ops[1:]):
-            if after.cycle < before.cycle + 48 and not (before.kind & OP_FREE):
+            if after.cycle < before.cycle + self.spacing and not (before.kind & OP_FREE):
                 raise ValueError("%s: ops at %d and %d are too close" % (self.name, before.cycle, after.cycle))
         self.ops = ops
 
@@ -792,7 +799,100 @@ def resets():
     return case
 
 
-CASES = [workload, hover, coarse, resets, selection, baseline, edges, commit, backpressure, idle, strobe, sbaccess]
+def expect(condition, name, message):
+    if not condition:
+        raise ValueError("%s: %s" % (name, message))
+
+
+def strobe_stray():
+    chosen = select_for(9, 3)
+    case = Case("strobe_stray", 3600, first_strobe=127)
+    case.edges = True
+    case.read(100, "ID")
+    case.write(152, "MODE", mode_word(3), deadline=250)
+    case.write(204, "COIL_LIST0", chosen, deadline=250)
+    case.apply_at(256)
+
+    # window at 384 aborted by an outage from 512, and the front end back in phase 63 of the readout period
+    # (639)
+    case.strobes = [s for s in case.strobes if s < 511] + list(range(638, case.end + PERIOD * 140, PERIOD))
+    case.read(900, "STROBE_ERRORS")
+
+    # after a core reset, a window at 1343 aborted by the missing strobe at 1663, then a stray strobe in
+    # phase 63 of the readout period (1790) just before the front end's own at 1791
+    case.resets.append((1100, 1120, 1, 0))
+    case.write(1140, "MODE", mode_word(3), deadline=1240)
+    case.write(1192, "COIL_LIST0", chosen, deadline=1240)
+    case.write(1244, "APPLY", 1, latest=1244, deadline=1270)
+    case.strobes = sorted([s for s in case.strobes if s != 1662] + [1789])
+    case.read(1920, "STROBE_ERRORS", latest=1920)
+
+    seq = case.schedule()
+    starts = [w.start for w in seq.windows]
+    errors = [w.error_cycle for w in seq.windows]
+    expect(starts == [384, 767, 1343, 1855], case.name, "windows start at %s" % starts)
+    expect(errors == [512, None, 1663, None], case.name, "strobe errors at %s" % errors)
+    case.read(3400, "STROBE_ERRORS")
+    case.read(3460, "STATUS")
+    return case
+
+
+def commit_realign():
+    chosen = select_for(20, 8)
+    case = Case("commit_realign", 1800, first_strobe=127)
+    case.edges = True
+    case.settle = 4
+    case.probes = [446]
+    case.spacing = 40
+    case.queue([("r", "ID"), ("w", "MODE", mode_word(3)), ("w", "SLOT_TIMING", slot_word()),
+                ("w", "COIL_LIST0", chosen), ("w", "IRQ_ENABLE", 0x8)], spacing=52)
+    case.write(400, "APPLY", 1, latest=400, deadline=430)
+    case.read(440, "STATUS", latest=440)
+    case.read(600, "STATUS")
+    case.read(700, "IRQ_STATUS")
+
+    # strobes at 384, then the front end moves its phase to 435, 499 and so on
+    strobes = [s for s in case.strobes if s < 400] + list(range(434, case.end + PERIOD * 140, PERIOD))
+
+    # after a core reset, a commit at the strobe at 1267, and the front end moves its phase again inside the
+    # idle period that follows (1302, 1366 and so on)
+    case.resets.append((1000, 1020, 1, 0))
+    case.write(1040, "MODE", mode_word(3), deadline=1200)
+    case.write(1092, "SLOT_TIMING", slot_word(), deadline=1200)
+    case.write(1144, "COIL_LIST0", chosen, deadline=1200)
+    case.write(1230, "APPLY", 1, latest=1230, deadline=1260)
+    case.strobes = [s for s in strobes if s < 1290] + list(range(1301, case.end + PERIOD * 140, PERIOD))
+
+    seq = case.schedule()
+    starts = [w.start for w in seq.windows]
+    expect(seq.commits == [435, 1267], case.name, "commits at %s" % seq.commits)
+    expect(starts == [499, 1366], case.name, "windows start at %s" % starts)
+    return case
+
+
+def axi_reset_register():
+    case = Case("axi_reset_register", 150000)
+    setup(case, [("MODE", mode_word(1)), ("SLOT_TIMING", slot_word()), ("THRESHOLD", 0x05A5)])
+    windows = windows_of(case)
+    last = windows[3]
+    expect(last.last and last.position == 3, case.name, "window 3 does not end a frame")
+
+    # an SB_B read that waits for the frame-end work, cut by an AXI reset of the minimum length
+    at = last.end + 200
+    case.op(at, OP_READ | OP_FREE, sb_address(SB_B_BASE, 9, 1, 0), allow=NO_RESPONSE)
+    case.resets.append((at + 40, at + 48, 2, 0))
+    # the register read is judged by the bench's 24-cycle bound alone, so its deadline is long
+    case.read(at + 48, "THRESHOLD", latest=at + 48, deadline=last.end + 1900)
+    later = case.read(at + 110, sb_address(SB_B_BASE, 9, 1, 1))
+    later.latest = at + 130
+    case.read(last.end + 2000, "PRESS_ZERO")
+    case.end = last.end + 2600
+    case.strobes = [s for s in case.strobes if s < case.end + PERIOD * 140]
+    return case
+
+
+CASES = [workload, hover, coarse, resets, selection, baseline, edges, commit, backpressure, idle, strobe, sbaccess,
+         strobe_stray, commit_realign, axi_reset_register]
 
 
 def main():

@@ -110,6 +110,9 @@ module emr_demod_tb;
 
   // VECTORS
   string        test_name;
+  string        test_list [$];          // one run can hold several cases, taken in turn
+  int           case_number = 0;
+  int unsigned  total_cycles = 0;
   string        folder;
   logic [31:0]  config_words [0:15];
   logic [223:0] strobe_lines [0:MAX_STROBES-1];
@@ -171,6 +174,9 @@ module emr_demod_tb;
   int  op_start;
   int  w_delay;
   bit  master_enable = 1'b1;
+  bit  register_access;
+  int unsigned handshake_at;
+  bit  answered;
 
   // BURST STATE
   bit burst_on = 1'b0;
@@ -280,18 +286,26 @@ module emr_demod_tb;
 
   // MAIN TIMELINE
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string names;
+    int from;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    from = 0;
+    for (int n = 0; n <= names.len(); n++)
+      if (n == names.len() || names.getc(n) == ",") begin
+        test_list.push_back(names.substr(from, n - 1));
+        from = n + 1;
+      end
+    test_name = test_list[0];
     load_common();
   end
 
   // WATCHDOG
-  initial begin
-    #1;
-    #((end_cycle + 120000) * period_ns);
-    $display("BENCH FAIL: watchdog after %0d cycles in test %s (timeline ends at %0d)", cyc, test_name, end_cycle);
-    $finish;
-  end
+  always @(negedge core_clk)
+    if (cyc > end_cycle + 120000) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in test %s (timeline ends at %0d)", cyc, test_name, end_cycle);
+      $finish;
+    end
 
   always @(negedge core_clk) begin
     if (!finished)
@@ -477,6 +491,8 @@ module emr_demod_tb;
         w_done = 1'b1;
       if (s_axi_arvalid && s_axi_arready === 1'b1)
         ar_done = 1'b1;
+      if (op_busy && register_access)
+        check_register_time(kind);
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         if (!op_busy || (kind & OP_WRITE) == 0 || b_got)
           fail("unexpected AXI write response");
@@ -550,6 +566,10 @@ module emr_demod_tb;
       b_got = 1'b0;
       r_got = 1'b0;
       w_delay = (kind & OP_SPLIT) != 0 ? 6 : 0;
+      register_access = !((op[45:32] >= 14'h1000 && op[45:32] < 14'h1800)
+                          || (op[45:32] >= 14'h2000 && op[45:32] < 14'h2800));
+      handshake_at = 0;
+      answered = 1'b0;
       if ((kind & OP_WRITE) != 0) begin
         s_axi_awaddr = op[45:32];
         s_axi_awvalid = 1'b1;
@@ -561,6 +581,36 @@ module emr_demod_tb;
         s_axi_araddr = op[45:32];
         s_axi_arvalid = 1'b1;
       end
+    end
+  endtask
+
+  // REGISTER ACCESS TIME
+  // Called in the second half of every axi_clk cycle. A handshake seen here
+  // takes place at the next axi_clk edge (cycle + 1), and a response seen here
+  // was raised at the edge before (cycle - 1).
+  task automatic check_register_time(input int kind);
+    bit read_done, write_done;
+    int unsigned waited;
+    read_done = (kind & OP_READ) != 0 && ar_done;
+    write_done = (kind & OP_WRITE) != 0 && aw_done && w_done;
+    if (handshake_at == 0 && (read_done || write_done)) begin
+      handshake_at = cyc + 1;
+      return;
+    end
+    if (handshake_at == 0 || answered)
+      return;
+    waited = (cyc - 1 - handshake_at) / 2;
+    if (s_axi_rvalid === 1'b1 || s_axi_bvalid === 1'b1) begin
+      answered = 1'b1;
+      if (waited > 25)
+        $display("register access to 0x%04h: response %0d axi_clk cycles after its handshake at cycle %0d",
+                 op_lines[op_index][47:32], waited, handshake_at);
+      else if (waited == 25)
+        fail($sformatf("register access to 0x%04h: response 25 axi_clk cycles after its handshake at cycle %0d",
+                       op_lines[op_index][47:32], handshake_at));
+    end else if (waited == 25) begin
+      fail($sformatf("register access to 0x%04h has no response within 24 axi_clk cycles of its handshake at cycle %0d",
+                     op_lines[op_index][47:32], handshake_at));
     end
   endtask
 
@@ -624,15 +674,74 @@ module emr_demod_tb;
   endtask
 
   task automatic conclude();
-    finished = 1'b1;
     $display("test %s: %0d records, %0d AXI transfers, %0d front-end checks", test_name, record_index, op_index,
              fe_index);
-    $display("FIGURE cycles %0d", cyc);
+    total_cycles += cyc;
+    if (case_number + 1 < test_list.size()) begin
+      next_case();
+      return;
+    end
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", total_cycles);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     else
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  // NEXT CASE OF THE RUN
+  // Both resets fall and every input returns to its power-up value, then the
+  // cycle count restarts from 0 on an even cycle, so that axi_clk keeps the
+  // phase that the case's timeline expects.
+  task automatic next_case();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fe_strobe = 1'b0;
+    fe_sample = '0;
+    mcu_rec_ready = 1'b1;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    if (cyc[0])
+      @(negedge core_clk);
+    cyc = 0;
+
+    strobe_index = 0;
+    reset_index = 0;
+    ready_index = 0;
+    record_index = 0;
+    fe_index = 0;
+    mcu_mode = 0;
+    axi_mode = 0;
+    garbage = 32'h1234_5678;
+    mcu_lfsr = 32'h0bad_cafe;
+    axi_lfsr = 32'h5eed_0001;
+    record_fresh = 1'b1;
+    core_release = 0;
+    axi_release = 0;
+    op_index = 0;
+    op_busy = 1'b0;
+    master_enable = 1'b1;
+    burst_on = 1'b0;
+    burst_checked = 1'b0;
+    burst_start = 0;
+    burst_half = 0;
+    rx_run = 0;
+    rx_strobes_at = 0;
+    rx_seen_low = 1'b0;
+    bins_loaded = 1'b0;
+    bin_count = 0;
+
+    case_number++;
+    test_name = test_list[case_number];
+    load_common();
   endtask
 
   // RESET SWEEP
