@@ -7,9 +7,10 @@ VIEWS := $(FLOW_OUT)/views
 SELFTEST := $(FLOW_OUT)/selftest
 
 .PHONY: scan spares cts route finish views backend-checks backend-selftests \
-  clock-report hold-buffers gated-flops check-topmetal utilization enable-tree \
+  clock-report hold-buffers gated-flops check-topmetal utilization enable-tree reset-arcs \
   selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
-  selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty
+  selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty \
+  selftest-reset-arcs
 
 scan: $(FLOW_OUT)/scan.odb
 spares: $(FLOW_OUT)/spares.odb
@@ -75,7 +76,7 @@ $(VIEWS)/emr_demod_%.sdc: $(FLOW_OUT)/final.gds flow/views.tcl $(SDC_FILE)
 	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
 # CHECKS
-backend-checks: clock-report hold-buffers gated-flops check-topmetal utilization enable-tree
+backend-checks: clock-report hold-buffers gated-flops check-topmetal utilization enable-tree reset-arcs
 
 clock-report: $(FLOW_OUT)/final.gds
 	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
@@ -96,6 +97,13 @@ enable-tree: $(FLOW_OUT)/final.gds
 	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/enable_tree.tcl > $(FLOW_OUT)/logs/enable_tree.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/enable_tree.log; exit 1; }
 
+# Reset assertion through the flops' set and clear arcs, one session for
+# each corner.
+reset-arcs: $(FLOW_OUT)/final.gds
+	CHECK_INPUT=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/reset_arcs.tcl > $(FLOW_OUT)/logs/reset_arcs.log 2>&1 \
+	  || { cat $(FLOW_OUT)/reports/reset_arcs.txt; tail -5 $(FLOW_OUT)/logs/reset_arcs.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/reset_arcs.txt
+
 check-topmetal: $(FLOW_OUT)/final.gds
 	$(PYTHON_EXE) scripts/check_topmetal.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/check_topmetal.txt
 
@@ -108,7 +116,8 @@ utilization: $(FLOW_OUT)/final.gds
 # Each check must reject a copy of the layout with one fault planted in it.
 # The copies and the checks' reports stay under $(SELFTEST).
 backend-selftests: selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
-  selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty
+  selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty \
+  selftest-reset-arcs
 
 # expect_failure name, command: the check must exit non-zero.
 define expect_failure
@@ -143,6 +152,18 @@ selftest-enable-tree: $(FLOW_OUT)/final.gds
 	  $(OPENROAD) scripts/enable_tree.tcl)
 	@grep "fanout_planted" $(SELFTEST)/reports/enable_tree.txt
 	@echo "selftest: enable_tree rejects a buffer strung below the test-enable tree"
+
+# Delay cells after core_ack. The copy is timed on the original parasitics,
+# so the planted nets carry pin loads only.
+selftest-reset-arcs: $(FLOW_OUT)/final.gds
+	@mkdir -p $(SELFTEST)/reports
+	CHECK_INPUT=$(FLOW_OUT)/final.odb SELFTEST_OUTPUT=$(SELFTEST)/slow_reset_path.odb \
+	  $(OPENROAD) scripts/selftest/slow_reset_path.tcl > $(SELFTEST)/slow_reset_path.log 2>&1
+	$(call expect_failure,reset_arcs,CHECK_INPUT=$(SELFTEST)/slow_reset_path.odb CHECK_PARASITICS=$(FLOW_OUT)/final \
+	  FLOW_OUT=$(SELFTEST) $(OPENROAD) scripts/reset_arcs.tcl)
+	@grep "MISS core reset into axi_clk, setup: .* through u_registers.core_ack" $(SELFTEST)/reports/reset_arcs.txt \
+	  || { echo "selftest: reset_arcs missed the slow clear path of core_ack"; exit 1; }
+	@echo "selftest: reset_arcs rejects a slow clear path from core_ack into axi_clk"
 
 # Every flop's clock pin is moved onto the clock port, past its gate.
 selftest-gated-flops: $(FLOW_OUT)/final.gds
