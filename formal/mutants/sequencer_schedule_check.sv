@@ -71,11 +71,14 @@ module emr_sequencer_schedule_check (
   // INDUCTION STRENGTHENING
   // A window's first pass starts in phase 63 after the window enters its
   // segment, and fills the window's bank from then on. The state registers
-  // hold through a pass period, so no strobe aligns the timer in it.
-  localparam logic [2:0] SEG_BURST  = 3'd1;
-  localparam logic [2:0] SEG_SETTLE = 3'd2;
-  localparam logic [2:0] SEG_WINDOW = 3'd3;
-  localparam logic [2:0] SEG_RESYNC = 3'd6;
+  // hold through a pass period, so no strobe aligns the timer in it. In stop
+  // mode a strobe can align the aligned period again without looking at its
+  // readout flag, which is clear there as in the resync before it.
+  localparam logic [2:0] SEG_BURST   = 3'd1;
+  localparam logic [2:0] SEG_SETTLE  = 3'd2;
+  localparam logic [2:0] SEG_WINDOW  = 3'd3;
+  localparam logic [2:0] SEG_RESYNC  = 3'd6;
+  localparam logic [2:0] SEG_ALIGNED = 3'd7;
 
   logic window_first_start;
   logic window_waiting;
@@ -92,6 +95,7 @@ module emr_sequencer_schedule_check (
       if (~u_sequencer.fresh_pending) assert (next_bank != u_sequencer.window_parity);
       if (~u_sequencer.fresh_pending) assert (u_schedule.filled[next_bank] | window_waiting);
       if (u_sequencer.segment == SEG_RESYNC) assert (~next_readout);
+      if (u_sequencer.segment == SEG_ALIGNED) assert (~next_readout);
       assert ((u_schedule.since_start != 7'd0) & (u_schedule.since_start <= 7'd64));
       if (u_schedule.since_start != 7'd64) assert (phase == 6'(u_schedule.since_start - 7'd1));
       if (u_schedule.since_start != 7'd64) assert (next_update | next_readout);
