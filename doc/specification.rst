@@ -28,8 +28,13 @@ Clocks and resets
 Each reset pin is asserted asynchronously by the chip, but inside the block it
 is synchronized on assertion and on release by two flops of its own clock that
 have no asynchronous clear (``emr_reset_sync``). Every flop of the domain is
-reset from that synchronized net, so a reset edge reaches every flop on one
-clock edge and all reset paths are timed as ordinary paths. In the scan modes
+reset from that synchronized net, so a reset edge reaches every flop from one
+clock edge. The release is timed at the flops' reset pins (recovery and
+removal). The assertion is timed through the flops' clear arcs, from each
+synchronizer's second flop into the other clock domain and into the SRAM
+inputs, for setup and hold at the slow and fast corners. Paths from the
+assertion to the domain's own flops need no timing, because those flops are
+held in reset. In the scan modes
 (``scan_mode`` high) the synchronizer is bypassed and the pin drives the
 domain reset directly.
 

@@ -6,7 +6,7 @@ BACKEND_TCL := flow/setup.tcl flow/corners.tcl
 VIEWS := $(FLOW_OUT)/views
 SELFTEST := $(FLOW_OUT)/selftest
 
-.PHONY: scan spares cts route finish views backend-checks backend-selftests \
+.PHONY: scan spares cts route route_fix finish views backend-checks backend-selftests \
   clock-report hold-buffers gated-flops check-topmetal utilization enable-tree reset-arcs \
   selftest-clock-report selftest-hold-buffers selftest-gated-flops selftest-enable-tree \
   selftest-check-topmetal selftest-utilization selftest-check-abstract selftest-compare-liberty \
@@ -16,6 +16,7 @@ scan: $(FLOW_OUT)/scan.odb
 spares: $(FLOW_OUT)/spares.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
+route_fix: $(FLOW_OUT)/route_fix.odb
 finish: $(FLOW_OUT)/final.gds
 views: $(VIEWS)/emr_demod.lef $(VIEWS)/emr_demod_slow.lib $(VIEWS)/emr_demod_fast.lib \
   $(VIEWS)/emr_demod_func.sdc $(VIEWS)/emr_demod_shift.sdc
@@ -55,8 +56,17 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flo
 	$(call run_stage,route_eco2,ECO_FROM=route_eco ECO_TO=route $(OPENROAD) flow/route_eco.tcl)
 	@cat $(FLOW_OUT)/reports/route_extracted_timing.txt $(FLOW_OUT)/reports/route_summary.txt
 
+# A last round on the routed database's extracted parasitics: strong
+# buffers beside weak drivers on the paths that still miss, then repair.
+$(FLOW_OUT)/route_fix.odb: $(FLOW_OUT)/route.odb flow/route_fix.tcl flow/extract.tcl flow/routing.tcl flow/fanout.tcl \
+  flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
+	$(call run_stage,route_fix_extract,EXTRACT_INPUT=$(FLOW_OUT)/route.odb \
+	  EXTRACT_OUTPUT=$(FLOW_OUT)/route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,route_fix,$(OPENROAD) flow/route_fix.tcl)
+	@cat $(FLOW_OUT)/reports/route_fix_buffers.txt $(FLOW_OUT)/reports/route_fix_summary.txt
+
 # The final database, DEF, netlist, parasitics, GDS and layout picture.
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/finish.tcl flow/clocks.tcl flow/stream_gds.py flow/layout_picture.py \
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route_fix.odb flow/finish.tcl flow/clocks.tcl flow/stream_gds.py flow/layout_picture.py \
   flow/layout_image.py \
   $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 
-load_corners $flow_out/route.odb
+load_corners $flow_out/route_fix.odb
 set block [ord::get_db_block]
 
 # FINAL DATABASE
