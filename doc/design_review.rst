@@ -140,9 +140,12 @@ port budgets, the floorplan at 53% utilization and the IR budget) and held.
        address and data flops clear, and the core writes register 0.
      - serious
      - Assertion is synchronized too (two flops without asynchronous clear),
-       every internal reset comes from them, and the reset paths are timed as
-       ordinary paths.
-     - ``resets``, setup and recovery timing
+       and every internal reset comes from them. The release is timed at the
+       reset pins, and the assertion through the flops' clear arcs into the
+       other domain and the SRAM inputs.
+     - ``resets``; recovery and removal (sign-off); ``make reset-arcs``,
+       which misses at the slow corner on the AXI reset into ``core_clk``
+       and the core reset into the SRAM inputs (open, ``signoff/pending``)
    * - S4
      - Back-to-back windows after a strobe phase shift: the timer aligns only
        while no window runs, which never happens, so every later window is

@@ -4,15 +4,16 @@ emr_demod release notes
 Release 1.2 (not signed off)
 ----------------------------
 
-Release 1.2 of ``emr_demod`` adds spare cell clusters, a version field that
-a metal change can set, and a metal-only ECO stage, with the function, the
-bench and the latency of 1.1. Its release run r26 is ``make signoff`` in an
-empty build folder of a clean clone at commit ``2aa851c``. It is not signed
-off. Its ``signoff run`` failed setup by 0.027 ns on one root-gate enable and
-``core_clk`` port skew (0.731 ns against 0.5), and the clock report misses
-the ``core_clk`` skew target (1.257 ns against 0.80), all listed in
-``signoff/pending``. Release 1.1 stays the signed-off release and stays
-buildable from ``161803f``.
+Release 1.2 of ``emr_demod`` adds spare cell clusters and a version field
+that a metal change can set, and mends three RTL defects found after its
+first layout (r26). Its latency and throughput are those of 1.1. Its layout
+is r28: ``make handoff`` in an empty build folder of a clean clone of the
+mended RTL (r27), with ``make signoff`` restarted at ``04b8549`` from the
+routed timing fix stage. Its ``signoff run`` and ``signoff run --release``
+end SIGNOFF PASS, but four project checks miss (the reset clear arcs, the
+``core_clk`` skew target, coarse search power and the AXI gates' test
+enable), so it is not signed off. Release 1.1 stays the
+signed-off release and stays buildable from ``161803f``.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -35,35 +36,50 @@ What changed from 1.1
   constant folded into the read logic. Its value stays 0x01.
 * RTL: the covering assertions hold from a random two-state start. Each is
   qualified by its unit's first reset, and ``make covering-random-start``
-  (in CI) runs every bench run at five seeds from random starts. The
-  synthesized netlist is unchanged by it.
-* ``make eco ECO=NAME`` applies a patch in ``eco/NAME/`` to a copy,
-  synthesizes it as the reference, computes the change against the
-  released netlist (``scripts/eco_patch.py``), maps it onto the spare kinds
-  within reach, reroutes only the changed nets with every other net held,
-  and signs off on its own configuration (``signoff/emr_demod_eco.toml``).
-  ``eco/version`` and ``eco/pen_seen`` are its two trials.
+  (in CI) runs every bench run at five seeds from random starts.
+* RTL: a strobe at phase 63 is judged on the period in which it arrives, so
+  a stray strobe at the end of the readout period after an aborted window
+  no longer aligns the timer one cycle ahead of the front end.
+* RTL: in stop mode and before the first slot after a stop-mode commit,
+  every registered strobe aligns the timer and is a commit instant. Before,
+  a strobe in a period begun by an aligning strobe was ignored.
+* RTL: a register access after an AXI reset is answered while the SB access
+  that the reset withdrew ends. Before, it waited for it, up to 331
+  ``axi_clk`` cycles against the interface's 24. Only a later SB access,
+  or a reload, waits.
+* Bench: a case for each of the three defects, run after an old case in
+  the same bench run, and a check of the 24-cycle bound on every register
+  access. ``make bench-bins6`` runs the bench at BINS = 6.
+* ``make reset-arcs`` times the reset assertion through the flops' clear
+  arcs into the other clock domain and the SRAM inputs, and runs in ``make
+  signoff``.
+* The flow's routed timing fix stage (``flow/route_fix.tcl``) buffers weak
+  drivers on the paths that still miss after the repair rounds.
+* The metal-only ECO stage (``make eco``, ``eco/``) ran on the first layout
+  (r26) and is now outside the build. It runs at ``7d97ccd``.
 
 Runs it rests on
 ~~~~~~~~~~~~~~~~
 
 * d1 (``runs/d1_spares.rst``): the spares with seven-load trees. Its skew
   miss (1.248 ns) sent clock leaves back to eight loads.
-* r25 and r26 (``runs/r26_release_1_2.rst``): the release runs. r25 was
-  stopped when e1's first sign-off on d1 showed the spare flops' clocks
-  open. r26 is the release run, with its misses.
-* e1 (``runs/e1_version.rst``): the version re-tie on r26, 4 nets rerouted,
-  every other net, cell and pin as released.
-* e2 (``runs/e2_pen_seen.rst``): the late-fix trial. Its patch was proved,
-  but it did not route (listed miss).
+* r25 and r26 (``runs/r26_release_1_2.rst``): the first layout of 1.2,
+  before the RTL mends, with setup, port-skew and skew misses.
+* e1 and e2 (``runs/e1_version.rst``, ``runs/e2_pen_seen.rst``): the trial
+  ECOs on r26. e1 re-tied the version field on 4 nets; e2's patch was
+  proved but did not route (listed miss).
+* r27 and r28 (``runs/r27_repairs.rst``): the layout of the mended RTL,
+  before and after the routed timing fix, with trials t15 (reset arcs in
+  the tree stage's repair) and t16 (the timing fix on a copy of r27).
 
 What is open
 ~~~~~~~~~~~~
 
-The setup, port-skew and skew misses of r26. e2's routing, and with it a
-trial ECO that ends SIGNOFF PASS. The clock leaves that give up their free
-load for the skew trim (19 of 1,301). The checks of r26 that had not ended
-when these notes were written (``README.md``).
+The reset clear arcs at the slow corner, the ``core_clk`` skew target,
+coarse search power and the AXI gates' test-enable buffer, each listed in
+``signoff/pending``. The sequencer's weaknesses against the rule for
+strobes before the first slot, a used spare flop outside the scan chains,
+and ``signoff run --release`` (``README.md``).
 
 Release 1.1
 -----------

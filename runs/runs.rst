@@ -621,3 +621,43 @@ included). A record of each run that decided something is beside this table.
      - --
      - --
      - ``e2_pen_seen.rst``
+   * - t15
+     - RTL before the mends, tree stage of a trial build with the reset clear arcs on for its repair
+     - tree stage repair; stopped
+     - -2.69 (4,457 endpoints, every reset path)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r27_repairs.rst``
+   * - r27
+     - ``e29ad4e`` (the three mends), ``make handoff`` in a clean clone at ``966e37b``, ``make signoff`` at ``8587aa9``
+     - GDS and ``signoff run``: slack open, clocks fail on a stale row; four project checks miss
+     - -0.303 (sign-off)
+     - -0.420
+     - +0.086 (fast, sign-off)
+     - 0
+     - 0
+     - 42,528 / 737,105
+     - ``r27_repairs.rst``
+   * - t16
+     - r27's ``route.odb``, routed timing fix stage on a copy
+     - finish
+     - -0.034 (flow)
+     - -0.034
+     - +0.080 (fast, flow)
+     - 0
+     - 0 (router)
+     - --
+     - ``r27_repairs.rst``
+   * - r28
+     - r27's build, ``make signoff`` from ``route_fix`` at ``04b8549``; sign-off repeated at ``a22844d``
+     - GDS and ``signoff run``: SIGNOFF PASS (and ``--release``); four project checks miss
+     - +0.239 (sign-off)
+     - 0
+     - +0.080 (fast, sign-off)
+     - 0
+     - 0
+     - 42,572 / 737,806
+     - ``r27_repairs.rst``

@@ -8,101 +8,136 @@ sends the controller MCU per-channel peaks, the pen frequency (tip pressure),
 position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 144 MHz with eight SRAM macros and an AXI4-Lite register port.
 
-![routed block, release run r26](runs/emr_demod_layout.png)
+![routed block, run r28](runs/emr_demod_layout.png)
 
-**Release 1.2** is at commit `2aa851c`, and **it is not signed off**.
-Its release run r26 is `make signoff` in an empty build folder of a clean
-clone at that commit. Release 1.2 adds 67 spare cell clusters, an ID
-version field driven by tie cells, and a metal-only ECO stage (`make eco`).
-The function, the bench and the latency are unchanged from 1.1.
+**Release 1.2** is at commit `a22844d`, and **it is not signed off**.
+Its layout is run r28. r27 is `make handoff` in an empty build folder of
+a clean clone of the mended RTL, and r28 is that build with `make
+signoff` restarted from the routed timing fix stage (`route_fix`) at
+commit `04b8549` (`runs/r27_repairs.rst`). Release 1.2 adds 67 spare cell
+clusters and an ID version field driven by tie cells to 1.1, and mends
+three RTL defects found after the first layout of 1.2 (r26): a stray
+strobe at phase 63 of the readout period that aligned the timer, strobes
+ignored in a period begun by an aligning strobe, and register accesses
+that waited for an SB access withdrawn by an AXI reset. Its latency and
+throughput are those of 1.1.
 
-r26's `signoff run` failed two checks, both listed in `signoff/pending`:
-- setup, by 0.027 ns on one root-gate enable;
-- `core_clk` port skew, 0.731 ns against 0.5.
-
-The project's clock report also misses the specification's `core_clk` skew target: 1.257 ns against 0.80. The cause is the SB gate's branch in the register block, which arrives late once the spares stand in the layout before the tree is built (`runs/d1_spares.rst`, `runs/r26_release_1_2.rst`).
+r28's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
+among them, and `signoff run --release` passed too (both on the build at
+commit `a22844d`). Setup is met with +0.239 ns at the slow corner and
+`core_clk` port skew is 0.368 ns, where r26 missed both. Release 1.2 is
+still not signed off, because four of the project's own checks miss.
+Each is listed in `signoff/pending`:
+- the reset clear-arc check: at the slow corner, the AXI reset misses
+  setup into the register block's `core_clk` logic by 1.864 ns, and the
+  core reset misses setup into the SRAM inputs by 1.209 ns;
+- the clock report: `core_clk` skew 0.847 ns against the specification's 0.80;
+- coarse search takes 15.1% of fine-scan standard-cell power, against 15%;
+- the test-enable tree: three AXI clock gates take their test enable
+  through a wire buffer.
 
 Release 1.1, at commit `161803f`, stays the signed-off release. Its release run is r22, repeated by r23 (`doc/release_notes.rst`).
 
-The table gives every target against r26's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r26's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
+The table gives every target against r28's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r28's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| bins per channel | 6 to 8 | 8 | r26, bench `workload` |
-| bin updates per sample period | 16 x BINS = 128 | 128 | r26, bench `workload` |
-| latency, last sample to last channel record | at most 144 cycles | 136 | r26, bench `workload` |
-| core_clk setup, slow corner, extracted | met at 6.944 ns | **-0.027 ns, 1 of 11,536 endpoints (open)**; 1.1: +0.039 | r26 sign-off |
-| hold, every corner and mode | met | met; flow's final report +0.054 ns (fast) | r26 sign-off |
-| port skew | at most 0.5 ns | **0.731 ns core_clk at the slow corner (open)**; 1.1: 0.469 | r26 sign-off |
-| slew, load and fanout | within Liberty's limits | no miss | r26 sign-off |
-| reset synchronizers (crossings) | first stage feeds one flop | pass | r26 sign-off |
-| routing, antennas | no violation | pass | r26 sign-off |
-| static IR drop | at most 3% per rail | pass | r26 sign-off |
-| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | **1.257 ns (open)**, 0.455 ns | r26 layout, clock report of e1 (same untouched nets) |
-| coarse / fine standard-cell power | at most 15% | 14.8% at the tree stage; final not measured | r25 tree stage |
-| hover / fine standard-cell power | at most 40% | 26.9% at the tree stage | r25 tree stage |
-| spare clusters | about 60 on a 150 um grid | 67 clusters, 1,480 cells, all in place at every stage | r26 |
-| free loads for a spare flop | one on each reset net and clock leaf | reset nets all; clock leaves 1,282 of 1,301 | r26 flow report |
-| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r26 netlist, bench |
-| metal-only ECO, version re-tie (e1) | SIGNOFF PASS on its own configuration | 2 re-ties, 4 nets rerouted, 41,081 untouched nets identical; inherits r26's misses | e1 |
-| metal-only ECO, late fix (e2) | SIGNOFF PASS on its own configuration | **patch of 1 flop and 14 gates proved, not routed (DRT-1231 beside held clock wiring), listed miss** | e2 |
-| coverage | at least 90% | pass | r26 sign-off |
-| mutants | 85% of all, 70% of control | pass | r26 sign-off |
-| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r26 |
+| bins per channel | 6 to 8 | 8 (the bench also passes at 6, `make bench-bins6`) | r28, bench `workload` |
+| bin updates per sample period | 16 x BINS = 128 | 128 | r28, bench `workload` |
+| latency, last sample to last channel record | at most 144 cycles | 136 | r28, bench `workload` |
+| core_clk setup, slow corner, extracted | met at 6.944 ns | met, +0.239 ns (the flow's own final report reads -0.034 ns on one port path); r27: -0.303 | r28 sign-off |
+| hold, every corner and mode | met | met, +0.080 ns at the fast corner | r28 sign-off |
+| port skew | at most 0.5 ns | 0.368 ns (r26: 0.731) | r28 sign-off |
+| slew, load and fanout | within Liberty's limits | no miss | r28 sign-off |
+| reset synchronizers (crossings) | first stage feeds one flop | pass | r28 sign-off |
+| reset assertion through the clear arcs | met at the slow and fast corners | **-1.864 ns (AXI reset into core_clk) and -1.209 ns (core reset into the SRAM inputs) at the slow corner (open)**; fast corner met | r28, `make reset-arcs` |
+| routing, antennas, DRC, LVS | no violation | pass | r28 sign-off |
+| static IR drop | at most 3% per rail | 0.09% | r28 sign-off |
+| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | **0.847 ns (open)**, 0.386 ns | r28 clock report |
+| coarse / fine standard-cell power | at most 15% | **15.1% (open)** | r28 final netlist |
+| hover / fine standard-cell power | at most 40% | 27.2% | r28 final netlist |
+| spare clusters | about 60 on a 150 um grid | 67 clusters, 1,480 cells, all in place at every stage | r28 |
+| free loads for a spare flop | one on each reset net and clock leaf | reset nets 771 of 772; clock leaves 1,321 of 1,338 | r28 flow report |
+| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r28 netlist, bench |
+| coverage | at least 90% | pass | r28 sign-off |
+| mutants | 85% of all, 70% of control | pass | r28 sign-off |
+| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r28 |
 
 ## What is closed and what is open
 
 Release 1.2, closed:
 
-- The version field comes from one tie cell a bit (`u_version`). Synthesis
-  and the flow keep the cells under their RTL names, and a re-tie is a net
-  edit (e1).
+- Three RTL defects are mended, each with a bench case that fails on the
+  RTL before the mend and passes after it, at BINS = 8 and 6. The
+  sequencer judges a strobe at phase 63 on the period in which it arrives
+  (`strobe_stray`). In stop mode and before the first slot after a
+  stop-mode commit, every strobe aligns the timer and is a commit instant
+  (`commit_realign`). A register access after an AXI reset is answered
+  while the withdrawn SB access ends, and the bench now checks the
+  interface's bound of 24 `axi_clk` cycles on every register access
+  (`axi_reset_register`). Each case runs after an old one in the same
+  bench run, since the design check allows twelve runs.
+- `make bench-bins6` runs the bench on a copy of the sources at BINS = 6,
+  in CI.
+- `make reset-arcs` times the reset assertion through the flops' set and
+  clear arcs, from each synchronizer's second flop into the other domain
+  and into the SRAM inputs, for setup and hold at the slow and fast corners
+  on the extracted parasitics, one corner a session. It runs in `make
+  signoff`, and `make selftest-reset-arcs` plants delay cells after
+  `core_ack` and sees it fail.
+- The routed timing fix stage (`route_fix`) buffers weak drivers on the
+  paths that still miss after the repair rounds. On r27's database it took
+  the flow's setup from -0.303 to -0.034 ns, and sign-off's setup check
+  passes on r28.
+- The version field comes from one tie cell a bit (`u_version`), and the
+  cells keep their RTL names through the flow.
 - The spares stage places 67 clusters in free sites after detailed
   placement, before the tree, without moving a logic cell, and every later
   stage checks that they are all still in place. The constrained check,
   the floorplan and chain check, the scan-shift trace, the gated-flop
   figure and the power split set apart `spare_*` by name. `make
-  check-spares` and `make check-spares-selftest` run in CI, and the
-  self-tests plant an unclocked, unchained functional flop beside the
-  spares.
-- The covering assertions hold from a random two-state start. `make
-  covering-random-start` (in CI) runs every bench run at five seeds, and
-  its self-test plants two faults. On release 1.1 the resets run fired at
-  168 of 300 seeds with Verilator 5.046. `make selftest-covering` still
-  catches 92 of 92 planted faults, and the synthesized netlist is
-  unchanged.
-- `make eco ECO=NAME` runs the metal-only ECO stage. On r26, e1 (the
-  version re-tie) changed 4 nets and only Metal2 to Metal4 and Via1 to
-  Via3. Every cell, pin and untouched net was left as released.
-- r26's `signoff run` passed design, size, structure, placement, bench,
-  antenna, grid, crossings, coverage, parasitics, electrical, corners,
-  equivalence, gate-level simulation, exceptions, constrained, sdc, macros,
-  routing, power, IR drop, mutants, the RTL comparison and LVS.
+  check-spares` and `make check-spares-selftest` run in CI.
+- The covering assertions hold from a random two-state start (`make
+  covering-random-start`, in CI). `make selftest-covering` catches 92 of
+  92 planted faults.
+- The mutant proofs hold on the mended sequencer (`make prove-mutants`,
+  with a new invariant on the aligned period), and the four-state reset
+  check passes.
+- r28's `signoff run` and `signoff run --release` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r28's figures).
 
 Release 1.2, open:
 
-- Setup misses by 0.027 ns on one root-gate enable.
-- `core_clk` port skew is 0.731 ns against 0.5.
-- `core_clk` skew is 1.257 ns against 0.80. The SB gate's branch arrives
-  late in d1 and r26 alike. Building clock leaves at seven (d1) or eight
-  (r26) made no difference. Two attempts have missed, and the fixes not
-  yet tried are listed in `runs/r26_release_1_2.rst`.
-- SB_S's clock lead is 0.258 ns at the slow corner, against 0.3 to 0.8.
-- e2, the late-fix trial, is a listed miss. Its patch (one flop and 14
-  gates) was proved and found spares within reach. It did not route: the
-  router found no access point to a load pin of a net that the patch reads,
-  next to held clock wiring, which the stage never releases.
-  (`runs/e2_pen_seen.rst`).
-- e1 cannot end SIGNOFF PASS, because it inherits r26's misses.
-- Clock leaves keep a free load on 1,282 of 1,301 nets, not on every one
-  as the plan asked. The skew trim needs the eighth load on the other 19.
+- The reset clear arcs miss at the slow corner (-1.864 and -1.209 ns). The
+  reset trees take 1.5 to 2.2 ns before the clear arc, and the flow's
+  repair does not see these paths. Turning the arcs on for the repair
+  (trial t15) showed every reset path, 4,457 endpoints, since the flow
+  cannot limit the repair to the crossings. Whether an SRAM access
+  disturbed by a core reset can matter after the reset is not analysed.
+- Reset assertion into the output ports, and into the domain's own flops,
+  is not timed. The domain's flops are held in reset; the ports' timing
+  after an assertion is left to the top.
+- `core_clk` skew is 0.847 ns against 0.80 (r26: 1.257). The SB gate's branch and
+  lane 0's early side set it, as in r26.
+- Coarse search takes 15.1% of fine-scan standard-cell power (1.1: 14.9%).
+- Three AXI clock gates take their test enable through `wire13475`, a
+  buffer that placement's wire repair put on the 470 um net from their
+  driver.
+- Weaknesses of the sequencer against the specification's rule for strobes
+  before the first slot after a stop-mode commit: an aligning strobe a
+  full period or more after the commit starts an idle period, so the first
+  slot comes one period after it and not at it; a strobe in phase 63 of
+  the last idle period does not align the timer, since the next period's
+  control is fixed from phase 63 on; and an aligning strobe in that idle
+  period is a commit instant when APPLY is pending again, which the
+  specification's list of commit instants does not give. No bench case
+  covers these.
+- One reset net holds seven flops and an antenna diode that the timing
+  fix's routing added, so it has no free load; 17 of 1,338 clock leaves
+  use their eighth load for the skew trim.
 - A used spare flop is not stitched into a scan chain.
-- Not finished when this was written: the checks of r26's `signoff run`
-  after LVS and the RTL comparison (both passed), such as DRC and the
-  record, `signoff run --release`, and
-  `make signoff`'s project checks. Because of that, the final coarse/fine
-  and hover/fine ratios of 1.2 are not measured. `runs/signoff.csv` and
-  the hand-off views named in the integration notes are still r22's.
+- The metal-only ECO stage (`eco/eco.mk`) and its trials e1 and e2 are
+  outside the build and CI. They ran on r26's database and run at commit
+  `7d97ccd`; e2 is a listed miss there (`runs/e2_pen_seen.rst`).
 
 Release 1.1, closed on r22 (every check of `signoff run` and every project check):
 
@@ -186,7 +221,7 @@ platform files in `$FLOW_HOME`. The test command, which CI runs through
     make ci
 
 It runs `signoff run signoff/emr_demod.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks (unconstrained endpoints,
+the bench at BINS = 6 (`make bench-bins6`), the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supplies, floorplan targets
 and the floorplan check's own failing-input test), the flow on to the
 spares stage with the constrained and floorplan checks and their self-test
@@ -199,15 +234,15 @@ minutes.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan replacement and stitching, placement, in `build/flow/` (`FLOW_OUT=` for another folder) |
 | `make spares` | the spare clusters in free sites after scan, with `make check-spares` and its self-test |
-| `make finish` | clock trees, routing with two rounds of repair on extracted parasitics, fill, the final database and the GDS |
+| `make finish` | clock trees, routing with two rounds of repair on extracted parasitics, the routed timing fix (`route_fix`), fill, the final database and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners (each written in a session of its own corner), netlist, SPEF at the maximum and minimum RC corners, SDC of each mode, with the abstract check and the comparison of the models with the block's own timing |
 | `make top-check` | the abstract and its slow model placed and routed in an empty top with a TopMetal2 grid of its own |
 | `make power-cts` | the power ratios and their split on the tree stage's netlist with placement parasitics, before routing |
 | `make project-selftests` | each project check (scan shift, four-state, power ratios, power split, covering assertions, covering proof, test enables, mutant proofs' miters) run on a copy with a fault planted in it |
 | `make covering-random-start` | every bench run from random two-state starts at five seeds, with the covering assertions active |
-| `make eco ECO=NAME` | the metal-only ECO of `eco/NAME/patch.diff` on the released database (`RELEASE_FLOW=`, default `build/flow`), in `build/eco/NAME/`, and its sign-off run on `signoff/emr_demod_eco.toml`; `make eco-selftest` and `make eco-patch-selftest` plant faults against its comparison, spare check and patch proof |
+| `make bench-bins6` | the bench on a copy of the sources with BINS = 6, through `signoff run --only design,bench` |
 | `make prove-mutants` | the equivalence proofs of the surviving mutants, with the proofs that their miters rest on |
-| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, top check, scan shift, four-state, power ratios, the power split, the covering proof, the test-enable check, the mutant proofs and the covering assertions from random starts); every check runs, and the target fails at the end if any failed |
+| `make signoff` | the flow to the views, the top check, the full `signoff run`, and the project's own checks (clock report with its skew targets, hold buffers, gated flops, TopMetal2, utilization, test-enable tree, reset clear arcs, top check, scan shift, four-state, power ratios, the power split, the covering proof, the test-enable check, the mutant proofs and the covering assertions from random starts); every check runs, and the target fails at the end if any failed |
 
 A sign-off run of another flow folder takes `-D flow=PATH`.
 
