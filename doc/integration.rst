@@ -297,6 +297,9 @@ open, so the spares draw leakage only. The spare gates are dont_touch.
 
 An ECO is a patch in ``eco/NAME/`` (RTL, documents, model and bench)
 applied to a copy by ``make eco ECO=NAME`` on the released database. The
+stage (``eco/eco.mk``) is outside the current build: it runs at commit
+``7d97ccd``, on release 1.2's first layout (r26), with its trials e1 and
+e2. The
 stage synthesizes the patched RTL as the reference for equivalence,
 computes the change against the released netlist, maps it onto the spare
 kinds within reach, and reroutes only the nets whose pins changed, every
