@@ -227,8 +227,7 @@ and the floorplan check's own failing-input test), the flow on to the
 spares stage with the constrained and floorplan checks and their self-test
 there, the covering proof, the covering assertions from random two-state
 starts, the test-enable check, and `signoff run --early` on the placed
-database. On a clean clone with other jobs on the machine it took 16
-minutes.
+database. On a clean clone at `1b4ea32` it took 6 minutes.
 
 | target | what it makes |
 |---|---|
