@@ -483,6 +483,7 @@ apply-pending clears. The commit instants are:
 
 * in stop mode (and after reset), every period start, an aligning strobe
   included;
+* after a commit in stop mode until the first slot, every aligning strobe;
 * while scanning, the start of the last period of an active slot that holds a
   frame's last window, so every frame uses one complete list;
 * in the resync state, the aligning strobe, when the aborted window was the
@@ -490,11 +491,10 @@ apply-pending clears. The commit instants are:
 
 The new settings take effect from the next period. Until the first slot
 after a commit in stop mode, every registered strobe aligns the timer, and the
-first slot starts at the first period start (a timer wrap or an aligning
-strobe) at least one full period after the commit instant. A write that lands in the
-same cycle as a commit instant waits for the next one. Frames therefore
-always complete, and a window always has exactly 128 processed samples or is
-aborted by a strobe error.
+first slot starts at the first wrap of the timer (phase 63 to 0) after the
+commit instant. A write that lands in the same cycle as a commit instant waits
+for the next one. Frames therefore always complete, and a window always has
+exactly 128 processed samples or is aborted by a strobe error.
 
 Strobe errors
 ~~~~~~~~~~~~~

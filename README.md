@@ -122,15 +122,10 @@ Release 1.2, open:
 - Three AXI clock gates take their test enable through `wire13475`, a
   buffer that placement's wire repair put on the 470 um net from their
   driver.
-- Weaknesses of the sequencer against the specification's rule for strobes
-  before the first slot after a stop-mode commit: an aligning strobe a
-  full period or more after the commit starts an idle period, so the first
-  slot comes one period after it and not at it; a strobe in phase 63 of
-  the last idle period does not align the timer, since the next period's
-  control is fixed from phase 63 on; and an aligning strobe in that idle
-  period is a commit instant when APPLY is pending again, which the
-  specification's list of commit instants does not give. No bench case
-  covers these.
+- A strobe in phase 63 of the last idle period before the first slot
+  after a stop-mode commit does not align the timer, since the next
+  period's control is fixed from phase 63 on. The first window is then
+  aborted. No bench case covers it.
 - One reset net holds seven flops and an antenna diode that the timing
   fix's routing added, so it has no free load; 17 of 1,338 clock leaves
   use their eighth load for the skew trim.
