@@ -43,7 +43,7 @@
       "+test=selection",
       "+test=baseline",
       "+test=edges",
-      "+test=commit,commit_realign",
+      "+test=commit,commit_realign,commit_phase63",
       "+test=backpressure",
       "+test=idle",
       "+test=strobe,strobe_stray",

@@ -263,7 +263,7 @@ class Sequencer:
         slot = slot_period = frame_position = 0
         window = None
         aborted_last = False
-        primed_from = None
+        realigned = False
 
         start = self.next_strobe(begin + 4)
         while start is not None and start < stop:
@@ -277,9 +277,9 @@ class Sequencer:
             if state == "resync" and self.next_strobe(start) == start:
                 state = "aligned"
                 self.resync[-1][1] = start
-            # after a commit in stop mode every strobe aligns the timer until the first slot, which starts a
-            # full period or more after the commit instant
-            if state == "primed" and start >= primed_from + PERIOD:
+            # after a commit in stop mode every strobe aligns the timer and starts an idle period until the first
+            # slot, which starts at the first wrap of the timer
+            if state == "primed" and not realigned:
                 state = "scan"
             length = PERIOD
             fe, mask = 0, FE_ALL & ~FE_IRQ & ~FE_TX_COIL
@@ -287,7 +287,7 @@ class Sequencer:
             commit = False
 
             if state in ("stop", "resync", "primed"):
-                commit = pending and state == "stop"
+                commit = pending and state in ("stop", "primed")
                 nxt = self.next_strobe(start + 1)
                 if nxt is not None and nxt < start + PERIOD:
                     length = nxt - start
@@ -395,8 +395,11 @@ class Sequencer:
             elif state == "stop":
                 if commit and active.mode:
                     state = "primed"
-                    primed_from = start
                     slot = slot_period = frame_position = 0
+            elif state == "primed":
+                if commit:
+                    slot = slot_period = frame_position = 0
+                    state = "primed" if active.mode else "stop"
             elif state == "scan":
                 slot_period += 1
                 if slot_period == settings.slot_length:
@@ -410,6 +413,7 @@ class Sequencer:
                 if commit:
                     slot = slot_period = frame_position = 0
                     state = "scan" if active.mode else "stop"
+            realigned = length < PERIOD
             start += length
 
         # windows cut by the reset are lost

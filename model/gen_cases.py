@@ -870,6 +870,73 @@ def commit_realign():
     return case
 
 
+def commit_phase63():
+    chosen = select_for(11, 5)
+    fine = [("w", "MODE", mode_word(3)), ("w", "SLOT_TIMING", slot_word()), ("w", "COIL_LIST0", chosen),
+            ("w", "IRQ_ENABLE", 0x2)]
+    case = Case("commit_phase63", 3900, first_strobe=127)
+    case.edges = True
+    case.probes = [512, 1355, 2250]
+
+    # commit at the strobe at 448, then the front end moves its phase one cycle earlier (511, 575 and so on), so
+    # the strobe at 511 aligns the timer and the first window starts at 575
+    case.queue([("r", "ID")] + fine, spacing=52)
+    case.write(408, "APPLY", 1, latest=408, deadline=438)
+    strobes = [s for s in case.strobes if s < 500] + list(range(510, 1300, PERIOD))
+    case.read(700, "STROBE_ERRORS")
+    case.read(760, "IRQ_STATUS")
+    case.read(820, "STATUS")
+
+    # after a core reset, a commit at the strobe at 1279 and a stray strobe at 1291, then the front end's
+    # strobes in phase 63 of the period that the stray strobe began (1354, 1418 and so on)
+    case.resets.append((1000, 1020, 1, 0))
+    case.queue(fine, start=1030, spacing=52)
+    case.write(1238, "APPLY", 1, latest=1238, deadline=1268)
+    strobes = [s for s in strobes if s < 1290] + [1290] + list(range(1353, 2200, PERIOD))
+    case.read(1540, "STROBE_ERRORS")
+    case.read(1600, "IRQ_STATUS")
+    case.read(1660, "STATUS")
+
+    # after a core reset, the same phase move with a burst and a settling time before the window (commit at 2186,
+    # strobes at 2249, 2313 and so on), so the burst starts at 2313 and the window at 2505
+    case.resets.append((1800, 1820, 1, 0))
+    case.queue([("w", "MODE", mode_word(3)), ("w", "SLOT_TIMING", slot_word(burst=2, settle=1)),
+                ("w", "TX_CONFIG", TX_SHORT), ("w", "COIL_LIST0", chosen), ("w", "IRQ_ENABLE", 0x2)],
+               start=1840, spacing=52)
+    case.write(2146, "APPLY", 1, latest=2146, deadline=2176)
+    strobes = [s for s in strobes if s < 2200] + list(range(2248, 3300, PERIOD))
+    case.read(2640, "STROBE_ERRORS")
+    case.read(2700, "IRQ_STATUS")
+    case.read(2760, "STATUS")
+
+    # after a core reset, a commit at the strobe at 3273 and two strobes in phase 63 (3336 and 3399); an APPLY
+    # that lands between them commits a new coil list at the second, which the first window then uses
+    other = select_for(21, 13)
+    case.resets.append((2900, 2920, 1, 0))
+    case.queue(fine, start=2940, spacing=52)
+    case.write(3232, "APPLY", 1, latest=3232, deadline=3262)
+    case.write(3296, "COIL_LIST0", other, latest=3296, deadline=3326)
+    case.write(3344, "APPLY", 1, latest=3344, deadline=3374)
+    case.strobes = strobes + [3335, 3398] + list(range(3462, case.end + PERIOD * 140, PERIOD))
+    case.read(3640, "STROBE_ERRORS")
+    case.read(3700, "IRQ_STATUS")
+    case.read(3760, "STATUS")
+
+    seq = case.schedule()
+    starts = [w.start for w in seq.windows]
+    errors = [w.error_cycle for w in seq.windows]
+    selections = [w.selection for w in seq.windows]
+    idle = [p.start for p in seq.periods if p.role == ("primed",)]
+    bursts = [p.start for p in seq.periods if p.role == ("burst", 0)]
+    expect(seq.commits == [448, 1279, 2186, 3273, 3399], case.name, "commits at %s" % seq.commits)
+    expect(idle == [511, 1291, 1354, 2249, 3336, 3399], case.name, "idle periods after a commit start at %s" % idle)
+    expect(bursts == [2313], case.name, "bursts start at %s" % bursts)
+    expect(starts == [575, 1418, 2505, 3463], case.name, "windows start at %s" % starts)
+    expect(errors == [None] * 4, case.name, "strobe errors at %s" % errors)
+    expect(selections == [chosen] * 3 + [other], case.name, "window selections %s" % selections)
+    return case
+
+
 def axi_reset_register():
     case = Case("axi_reset_register", 150000)
     setup(case, [("MODE", mode_word(1)), ("SLOT_TIMING", slot_word()), ("THRESHOLD", 0x05A5)])
@@ -892,7 +959,7 @@ def axi_reset_register():
 
 
 CASES = [workload, hover, coarse, resets, selection, baseline, edges, commit, backpressure, idle, strobe, sbaccess,
-         strobe_stray, commit_realign, axi_reset_register]
+         strobe_stray, commit_realign, commit_phase63, axi_reset_register]
 
 
 def main():
