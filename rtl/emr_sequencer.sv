@@ -141,21 +141,26 @@ module emr_sequencer (
 
   // ALIGNMENT
   // In phase 63 a strobe still falls in the ending period, while the period
-  // state already describes the next one. It aligns the timer only when both
-  // are idle, because the next period's control is fixed from phase 63 on.
+  // state already describes the next one, so it is judged on idle_ending.
+  // Such a strobe in the last idle period before the first slot withdraws
+  // the slot that the state describes. The slot's control is masked in that
+  // cycle, and its bookkeeping is taken back from the slot context.
   logic idle_described;         // the described period can be aligned
   logic idle_running;           // so can the period that the timer is in
+  logic slot_withdrawn;
 
   assign idle_described = (segment == SEG_RESYNC)
                         | ((segment == SEG_IDLE) & ~readout_on)
                         | ((segment == SEG_ALIGNED) & (mode == MODE_STOP));
   assign idle_running   = (phase != 6'd63) | idle_ending;
-  assign alignable      = idle_described & idle_running;
+  assign alignable      = (phase == 6'd63) ? idle_ending : idle_described;
+  assign slot_withdrawn = align_now & ~idle_described;
 
   // SLOT AND FRAME STATE
 
   logic [2:0]  slot_index;      // slot count modulo DUTY
   logic        slot_active;
+  logic        slot_live;       // slot_active unless withdrawn
   logic [31:0] slot_select;
   logic [11:0] slot_frame;
   logic [1:0]  slot_wpos;
@@ -171,6 +176,8 @@ module emr_sequencer (
   logic        fresh_pending;
   logic        restart;         // a commit restarts the slot count
   logic        resync_frame_end;
+
+  assign slot_live = slot_active & ~slot_withdrawn;
 
   // Strobe check, sticky for the described period
   logic        error_flag;
@@ -322,7 +329,7 @@ module emr_sequencer (
                     |  ((segment == SEG_WINDOW) & window_done & (guard == 8'd0)));
 
   assign commit_instant = ((segment == SEG_IDLE) & (phase == 6'd0))
-                        | ((segment == SEG_IDLE | segment == SEG_ALIGNED) & align_now)
+                        | ((segment != SEG_RESYNC) & align_now)
                         | ((segment == SEG_WINDOW | segment == SEG_GUARD) & (phase == 6'd0) & slot_final)
                         | ((segment == SEG_RESYNC) & align_now & resync_frame_end);
   assign commit         = commit_instant & apply_pending;
@@ -367,6 +374,13 @@ module emr_sequencer (
       // idle, so a later strobe can align the timer again.
       if (align_now) begin
         segment <= (segment == SEG_RESYNC) ? SEG_ALIGNED : SEG_IDLE;
+        if (slot_withdrawn) begin
+          slot_active   <= 1'b0;
+          restart       <= 1'b1;
+          window_parity <= slot_bank;
+          fresh_pending <= slot_fresh;
+          frame_wpos    <= slot_wpos;
+        end
       end else if (advance) begin
         segment     <= segment_next;
         count       <= count_next;
@@ -411,7 +425,7 @@ module emr_sequencer (
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= 12'd0;
-    end else begin
+    end else if (!slot_withdrawn) begin
       frame_number <= frame_number + 12'd1;
     end
   end
@@ -422,7 +436,7 @@ module emr_sequencer (
 
   emr_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (window_start),
+    .enable      (window_start | slot_withdrawn),
     .test_enable (scan_en),
     .gclk        (slot_clk)
   );
@@ -436,6 +450,8 @@ module emr_sequencer (
       slot_mode   <= MODE_STOP;
       slot_fresh  <= 1'b0;
       slot_bank   <= 1'b0;
+    end else if (slot_withdrawn) begin
+      slot_bank   <= window_parity;
     end else begin
       slot_select <= start_select;
       slot_frame  <= frame_number;
@@ -518,7 +534,7 @@ module emr_sequencer (
 
   // NEXT-PERIOD CONTROL
 
-  assign next_update       = (segment == SEG_WINDOW) & slot_active;
+  assign next_update       = (segment == SEG_WINDOW) & slot_live;
   assign next_pos          = count[6:0];
   assign next_fresh        = slot_fresh;
   assign next_bank         = slot_bank;
@@ -533,8 +549,8 @@ module emr_sequencer (
   logic in_slot;
   logic burst_next;
 
-  assign in_slot    = slot_active & (segment >= SEG_BURST) & (segment <= SEG_GUARD);
-  assign burst_next = slot_active & (segment == SEG_BURST);
+  assign in_slot    = slot_live & (segment >= SEG_BURST) & (segment <= SEG_GUARD);
+  assign burst_next = slot_live & (segment == SEG_BURST);
 
   assign fe_coil_sel_next  = in_slot ? slot_select : 32'd0;
   assign fe_tx_en_next     = burst_next;

@@ -73,7 +73,11 @@ module emr_sequencer_schedule_check (
   // segment, and fills the window's bank from then on. The state registers
   // hold through a pass period, so no strobe aligns the timer in it. In stop
   // mode a strobe can align the aligned period again without looking at its
-  // readout flag, which is clear there as in the resync before it.
+  // readout flag, which is clear there as in the resync before it. An idle
+  // period in a scan mode follows a commit, so its slot is active, and a
+  // strobe that withdraws that slot in phase 63 finds its window started.
+  localparam logic [1:0] MODE_STOP   = 2'd0;
+  localparam logic [2:0] SEG_IDLE    = 3'd0;
   localparam logic [2:0] SEG_BURST   = 3'd1;
   localparam logic [2:0] SEG_SETTLE  = 3'd2;
   localparam logic [2:0] SEG_WINDOW  = 3'd3;
@@ -96,6 +100,9 @@ module emr_sequencer_schedule_check (
       if (~u_sequencer.fresh_pending) assert (u_schedule.filled[next_bank] | window_waiting);
       if (u_sequencer.segment == SEG_RESYNC) assert (~next_readout);
       if (u_sequencer.segment == SEG_ALIGNED) assert (~next_readout);
+      if ((u_sequencer.segment == SEG_IDLE) & (u_sequencer.mode != MODE_STOP)) assert (u_sequencer.restart);
+      if ((phase == 6'd63) & u_sequencer.idle_ending & ~u_sequencer.idle_described)
+        assert (u_sequencer.slot_active & ~u_sequencer.fresh_pending & ~next_readout);
       assert ((u_schedule.since_start != 7'd0) & (u_schedule.since_start <= 7'd64));
       if (u_schedule.since_start != 7'd64) assert (phase == 6'(u_schedule.since_start - 7'd1));
       if (u_schedule.since_start != 7'd64) assert (next_update | next_readout);
