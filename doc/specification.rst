@@ -853,7 +853,10 @@ control of the next period, stable from phase 63 of the period before:
 ``next_readout_bank``. The ingress, the twiddle table and each lane register
 their own copy at the end of phase 63. A strobe error found at phase 63 counts
 as found in the next period, so the control of a period never changes after
-phase 62. ``next_fresh`` is high in every period of a fresh window, since the
+phase 62. The exception is a strobe in phase 63 of the last idle period
+before the first slot after a commit in stop mode. It aligns the timer, so
+the slot's ``next_update`` is masked in that cycle, the ``fe_`` output
+registers hold their idle values, and the period that follows is idle. ``next_fresh`` is high in every period of a fresh window, since the
 ingress takes x_old as zero in each of them and the lanes take the state as
 zero at position 0. A period with both a readout pass and an update holds the
 first update of a window, whose read is the readout read of

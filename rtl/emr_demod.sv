@@ -247,6 +247,7 @@ module emr_demod #(
   logic         fe_tx_drive_next;
   logic [5:0]   fe_tx_coil_next;
   logic         fe_rx_window_next;
+  logic         fe_hold;
   logic [31:0]  readout_coil_sel;
   logic [11:0]  readout_frame;
   logic [1:0]   readout_wpos;
@@ -285,6 +286,7 @@ module emr_demod #(
     .fe_tx_drive_next    (fe_tx_drive_next),
     .fe_tx_coil_next     (fe_tx_coil_next),
     .fe_rx_window_next   (fe_rx_window_next),
+    .fe_hold             (fe_hold),
     .readout_coil_sel    (readout_coil_sel),
     .readout_frame       (readout_frame),
     .readout_wpos        (readout_wpos),
@@ -315,6 +317,7 @@ module emr_demod #(
     .fe_tx_drive_next  (fe_tx_drive_next),
     .fe_tx_coil_next   (fe_tx_coil_next),
     .fe_rx_window_next (fe_rx_window_next),
+    .fe_hold           (fe_hold),
     .strobe_q          (strobe_q),
     .difference        (difference),
     .fe_coil_sel       (fe_coil_sel),

@@ -15,6 +15,7 @@ module emr_ingress (
   input  logic         fe_tx_drive_next,
   input  logic [5:0]   fe_tx_coil_next,
   input  logic         fe_rx_window_next,
+  input  logic         fe_hold,
   output logic         strobe_q,
   output logic [207:0] difference,      // channel c in bits 13c+12:13c
   output logic [31:0]  fe_coil_sel,
@@ -222,9 +223,12 @@ module emr_ingress (
 
   assign output_next = {fe_coil_sel_next, fe_tx_en_next, fe_tx_drive_next, fe_tx_coil_next, fe_rx_window_next};
 
+  // In the cycle of fe_hold the next values describe a withdrawn slot, and
+  // the registers keep the idle values that they hold. The hold acts on the
+  // gate alone, so that it stays off the long compare.
   emr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_next != output_q),
+    .enable      ((output_next != output_q) & ~fe_hold),
     .test_enable (scan_en),
     .gclk        (output_clk)
   );

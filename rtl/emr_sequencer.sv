@@ -40,6 +40,7 @@ module emr_sequencer (
   output logic         fe_tx_drive_next,
   output logic [5:0]   fe_tx_coil_next,
   output logic         fe_rx_window_next,
+  output logic         fe_hold,              // keep the outputs, a slot was withdrawn
 
   // WINDOW CONTEXT TO THE READOUT
   output logic [31:0]  readout_coil_sel,
@@ -143,8 +144,9 @@ module emr_sequencer (
   // In phase 63 a strobe still falls in the ending period, while the period
   // state already describes the next one, so it is judged on idle_ending.
   // Such a strobe in the last idle period before the first slot withdraws
-  // the slot that the state describes. The slot's control is masked in that
-  // cycle, and its bookkeeping is taken back from the slot context.
+  // the slot that the state describes. The engine's control is masked and the
+  // front-end outputs hold in that cycle, and the slot's bookkeeping is taken
+  // back from the slot context.
   logic idle_described;         // the described period can be aligned
   logic idle_running;           // so can the period that the timer is in
   logic slot_withdrawn;
@@ -549,13 +551,14 @@ module emr_sequencer (
   logic in_slot;
   logic burst_next;
 
-  assign in_slot    = slot_live & (segment >= SEG_BURST) & (segment <= SEG_GUARD);
-  assign burst_next = slot_live & (segment == SEG_BURST);
+  assign in_slot    = slot_active & (segment >= SEG_BURST) & (segment <= SEG_GUARD);
+  assign burst_next = slot_active & (segment == SEG_BURST);
 
   assign fe_coil_sel_next  = in_slot ? slot_select : 32'd0;
   assign fe_tx_en_next     = burst_next;
   assign fe_tx_coil_next   = burst_next ? tx_coil : 6'd0;
-  assign fe_rx_window_next = next_update;
+  assign fe_rx_window_next = (segment == SEG_WINDOW) & slot_active;
+  assign fe_hold           = slot_withdrawn;
 
   // Excitation square wave, mirroring the port register
   logic       drive_burst;      // the port shows a burst cycle

@@ -35,6 +35,7 @@ module emr_sequencer_schedule_check (
     .fe_tx_drive_next   (),
     .fe_tx_coil_next    (),
     .fe_rx_window_next  (),
+    .fe_hold            (),
     .readout_coil_sel   (),
     .readout_frame      (),
     .readout_wpos       (),
