@@ -5,25 +5,24 @@ Release 1.2 (not signed off)
 ----------------------------
 
 Release 1.2 of ``emr_demod`` adds spare cell clusters and a version field
-that a metal change can set, and mends three RTL defects found after its
+that a metal change can set, and mends four RTL defects found after its
 first layout (r26). Its latency and throughput are those of 1.1. Its layout
-is r28: ``make handoff`` in an empty build folder of a clean clone of the
-mended RTL (r27), with ``make signoff`` restarted at ``04b8549`` from the
-routed timing fix stage. Its ``signoff run`` and ``signoff run --release``
-end SIGNOFF PASS, but four project checks miss (the reset clear arcs, the
-``core_clk`` skew target, coarse search power and the AXI gates' test
-enable), so it is not signed off. Release 1.1 stays the
-signed-off release and stays buildable from ``161803f``.
+is r31: ``make signoff`` in an empty build folder of a clean clone at
+``816041d`` (r30), restarted at ``da809be`` from the routed timing fix
+stage. Its ``signoff run`` ends SIGNOFF PASS (``signoff run --release`` has not run on it yet), but two project
+checks miss (the reset clear arcs and the ``core_clk`` skew target), so it
+is not signed off. Release 1.1 stays the signed-off release and stays
+buildable from ``161803f``.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A spares stage after scan places 67 clusters on a grid of about 150 um
+* A spares stage after scan places 68 clusters (in r31) on a grid of about 150 um
   (``flow/spares.tcl``), in free sites after the logic's detailed
   placement and before the tree, with every other cell held. Each holds two
   scan flops with reset, a mux, two NAND, two NOR, an AOI, an OAI, an XOR,
   two inverters, a buffer, one or two delay cells, two antenna diodes and
-  its own tie cells, 1,480 cells in all. Every later stage checks that each
+  its own tie cells, 1,502 cells in all. Every later stage checks that each
   spare is still in place, unmoved and of its master.
 * The scripts that count flops, chains, clocks and constraints set apart
   the ``spare_*`` pattern alone, and CI runs the constrained and floorplan
@@ -43,18 +42,30 @@ What changed from 1.1
 * RTL: in stop mode and before the first slot after a stop-mode commit,
   every registered strobe aligns the timer and is a commit instant. Before,
   a strobe in a period begun by an aligning strobe was ignored.
+* RTL: a strobe in phase 63 of the last idle period before the first slot
+  after a stop-mode commit aligns the timer, and the first slot starts at
+  the timer's next wrap. Before, the strobe was ignored, and the first
+  window started one cycle after it and was aborted at the next strobe.
+  The front-end output registers hold in the cycle of such a strobe.
+* Specification: the first slot after a stop-mode commit starts at the
+  first wrap of the timer after the commit instant, and every aligning
+  strobe before it is a commit instant. The design already did both.
 * RTL: a register access after an AXI reset is answered while the SB access
   that the reset withdrew ends. Before, it waited for it, up to 331
   ``axi_clk`` cycles against the interface's 24. Only a later SB access,
   or a reload, waits.
-* Bench: a case for each of the three defects, run after an old case in
+* Bench: a case for each of the four defects, run after an old case in
   the same bench run, and a check of the 24-cycle bound on every register
-  access. ``make bench-bins6`` runs the bench at BINS = 6.
+  access. ``make bench-bins6`` runs the bench at BINS = 6. The reference
+  model follows the corrected rule for the first slot after a stop-mode
+  commit.
+* The routed timing fix stage (``flow/route_fix.tcl``) buffers weak
+  drivers on the paths that still miss after the repair rounds, the
+  drivers of pins over their Liberty slew limit, and register clock pins
+  over 0.19 ns at the slow corner.
 * ``make reset-arcs`` times the reset assertion through the flops' clear
   arcs into the other clock domain and the SRAM inputs, and runs in ``make
   signoff``.
-* The flow's routed timing fix stage (``flow/route_fix.tcl``) buffers weak
-  drivers on the paths that still miss after the repair rounds.
 * The metal-only ECO stage (``make eco``, ``eco/``) ran on the first layout
   (r26) and is now outside the build. It runs at ``7d97ccd``.
 
@@ -68,18 +79,21 @@ Runs it rests on
 * e1 and e2 (``runs/e1_version.rst``, ``runs/e2_pen_seen.rst``): the trial
   ECOs on r26. e1 re-tied the version field on 4 nets; e2's patch was
   proved but did not route (listed miss).
-* r27 and r28 (``runs/r27_repairs.rst``): the layout of the mended RTL,
-  before and after the routed timing fix, with trials t15 (reset arcs in
-  the tree stage's repair) and t16 (the timing fix on a copy of r27).
+* r27 and r28 (``runs/r27_repairs.rst``): the layout of the first three
+  mends, before and after the routed timing fix, with trials t15 (reset
+  arcs in the tree stage's repair) and t16 (the timing fix on a copy of
+  r27).
+* r29 to r31 (``runs/r29_phase63.rst``): the layout of the phase-63 mend.
+  r29 missed setup, r30 missed two slew limits, and r31 is r30's build
+  with the extended timing fix stage.
 
 What is open
 ~~~~~~~~~~~~
 
-The reset clear arcs at the slow corner, the ``core_clk`` skew target,
-coarse search power and the AXI gates' test-enable buffer, each listed in
-``signoff/pending``. The sequencer's weaknesses against the rule for
-strobes before the first slot, a used spare flop outside the scan chains,
-and ``signoff run --release`` (``README.md``).
+The reset clear arcs at the slow corner and the ``core_clk`` skew target,
+each listed in ``signoff/pending``. Coarse search power at the limit
+(15.0%), a used spare flop outside the scan chains, and the other entries
+of ``README.md``.
 
 Release 1.1
 -----------

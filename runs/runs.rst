@@ -661,3 +661,33 @@ included). A record of each run that decided something is beside this table.
      - 0
      - 42,572 / 737,806
      - ``r27_repairs.rst``
+   * - r29
+     - ``67a2480`` (phase-63 mend), ``make signoff`` in a clean clone
+     - GDS and ``signoff run``, stopped during DRC: slack fails (``mcu_rec_ready`` and the front-end output gate)
+     - -0.325 (sign-off)
+     - --
+     - --
+     - 0
+     - not run
+     - --
+     - ``r29_phase63.rst``
+   * - r30
+     - ``816041d`` (output registers hold), ``make signoff`` in a clean clone
+     - GDS and ``signoff run``: electrical and clocks fail on two slews
+     - +0.080 (sign-off)
+     - 0
+     - +0.092 (fast, sign-off)
+     - 0
+     - 0
+     - --
+     - ``r29_phase63.rst``
+   * - r31
+     - r30's build, ``make signoff`` from ``route_fix`` at ``da809be``
+     - GDS and ``signoff run``: SIGNOFF PASS; two project checks miss
+     - +0.087 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - 0
+     - 0
+     - 42,710 / 737,467
+     - ``r29_phase63.rst``

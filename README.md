@@ -8,60 +8,58 @@ sends the controller MCU per-channel peaks, the pen frequency (tip pressure),
 position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 144 MHz with eight SRAM macros and an AXI4-Lite register port.
 
-![routed block, run r28](runs/emr_demod_layout.png)
+![routed block, run r31](runs/emr_demod_layout.png)
 
-**Release 1.2** is at commit `a22844d`, and **it is not signed off**.
-Its layout is run r28. r27 is `make handoff` in an empty build folder of
-a clean clone of the mended RTL, and r28 is that build with `make
-signoff` restarted from the routed timing fix stage (`route_fix`) at
-commit `04b8549` (`runs/r27_repairs.rst`). Release 1.2 adds 67 spare cell
-clusters and an ID version field driven by tie cells to 1.1, and mends
-three RTL defects found after the first layout of 1.2 (r26): a stray
-strobe at phase 63 of the readout period that aligned the timer, strobes
-ignored in a period begun by an aligning strobe, and register accesses
-that waited for an SB access withdrawn by an AXI reset. Its latency and
-throughput are those of 1.1.
+**Release 1.2** has the RTL and flow of commit `da809be`, and **it is not signed off**.
+Its layout is run r31: `make signoff` in an empty build folder of a clean
+clone at `816041d` (r30), restarted from the routed timing fix stage
+(`route_fix`) at `da809be` (`runs/r29_phase63.rst`). Release 1.2 adds 68
+spare cell clusters and an ID version field driven by tie cells to 1.1,
+and mends four RTL defects found after the first layout of 1.2 (r26): a
+stray strobe at phase 63 of the readout period that aligned the timer,
+strobes ignored in a period begun by an aligning strobe, register
+accesses that waited for an SB access withdrawn by an AXI reset, and a
+strobe at phase 63 of the last idle period before the first slot that
+did not align the timer. Its latency and throughput are those of 1.1.
 
-r28's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
-among them, and `signoff run --release` passed too (both on the build at
-commit `a22844d`). Setup is met with +0.239 ns at the slow corner and
-`core_clk` port skew is 0.368 ns, where r26 missed both. Release 1.2 is
-still not signed off, because four of the project's own checks miss.
-Each is listed in `signoff/pending`:
-- the reset clear-arc check: at the slow corner, the AXI reset misses
-  setup into the register block's `core_clk` logic by 1.864 ns, and the
-  core reset misses setup into the SRAM inputs by 1.209 ns;
-- the clock report: `core_clk` skew 0.847 ns against the specification's 0.80;
-- coarse search takes 15.1% of fine-scan standard-cell power, against 15%;
-- the test-enable tree: three AXI clock gates take their test enable
-  through a wire buffer.
+r31's `signoff run` at `da809be` ends SIGNOFF PASS: every check passed,
+DRC and LVS among them. `signoff run --release` has not run on r31 yet.
+Setup is met with +0.087 ns at the slow corner, hold with +0.079 ns at the
+fast corner, and `core_clk` port skew is 0.336 ns. Release 1.2 is still not signed off, because two of the
+project's own checks miss. Each is listed in `signoff/pending`:
+- the reset clear-arc check: at the slow corner, the core reset misses
+  setup into the SRAM inputs by 1.609 ns, and the AXI reset misses setup
+  into the register block's `core_clk` logic by 1.247 ns;
+- the clock report: `core_clk` skew 1.423 ns against the specification's
+  0.80 (r28: 0.847).
 
 Release 1.1, at commit `161803f`, stays the signed-off release. Its release run is r22, repeated by r23 (`doc/release_notes.rst`).
 
-The table gives every target against r28's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r28's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
+The table gives every target against r31's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r31's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| bins per channel | 6 to 8 | 8 (the bench also passes at 6, `make bench-bins6`) | r28, bench `workload` |
-| bin updates per sample period | 16 x BINS = 128 | 128 | r28, bench `workload` |
-| latency, last sample to last channel record | at most 144 cycles | 136 | r28, bench `workload` |
-| core_clk setup, slow corner, extracted | met at 6.944 ns | met, +0.239 ns (the flow's own final report reads -0.034 ns on one port path); r27: -0.303 | r28 sign-off |
-| hold, every corner and mode | met | met, +0.080 ns at the fast corner | r28 sign-off |
-| port skew | at most 0.5 ns | 0.368 ns (r26: 0.731) | r28 sign-off |
-| slew, load and fanout | within Liberty's limits | no miss | r28 sign-off |
-| reset synchronizers (crossings) | first stage feeds one flop | pass | r28 sign-off |
-| reset assertion through the clear arcs | met at the slow and fast corners | **-1.864 ns (AXI reset into core_clk) and -1.209 ns (core reset into the SRAM inputs) at the slow corner (open)**; fast corner met | r28, `make reset-arcs` |
-| routing, antennas, DRC, LVS | no violation | pass | r28 sign-off |
-| static IR drop | at most 3% per rail | 0.09% | r28 sign-off |
-| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | **0.847 ns (open)**, 0.386 ns | r28 clock report |
-| coarse / fine standard-cell power | at most 15% | **15.1% (open)** | r28 final netlist |
-| hover / fine standard-cell power | at most 40% | 27.2% | r28 final netlist |
-| spare clusters | about 60 on a 150 um grid | 67 clusters, 1,480 cells, all in place at every stage | r28 |
-| free loads for a spare flop | one on each reset net and clock leaf | reset nets 771 of 772; clock leaves 1,321 of 1,338 | r28 flow report |
-| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r28 netlist, bench |
-| coverage | at least 90% | pass | r28 sign-off |
-| mutants | 85% of all, 70% of control | pass | r28 sign-off |
-| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r28 |
+| bins per channel | 6 to 8 | 8 (the bench also passes at 6, `make bench-bins6`) | r31, bench `workload` |
+| bin updates per sample period | 16 x BINS = 128 | 128 | r31, bench `workload` |
+| latency, last sample to last channel record | at most 144 cycles | 136 | r31, bench `workload` |
+| core_clk setup, slow corner, extracted | met at 6.944 ns | met, +0.087 ns (r29: -0.325) | r31 sign-off |
+| hold, every corner and mode | met | met, +0.079 ns at the fast corner | r31 sign-off |
+| port skew | at most 0.5 ns | 0.336 ns | r31 sign-off |
+| slew, load and fanout | within Liberty's limits | no miss (r30: SB_S's write enable at 0.891 ns of 0.595) | r31 sign-off |
+| register clock pin slew, typical corner | at most 150 ps | 78 ps (r30: 253 ps) | r31 sign-off |
+| reset synchronizers (crossings) | first stage feeds one flop | pass | r31 sign-off |
+| reset assertion through the clear arcs | met at the slow and fast corners | **-1.609 ns (core reset into the SRAM inputs) and -1.247 ns (AXI reset into core_clk) at the slow corner (open)**; fast corner met | r31, `make reset-arcs` |
+| routing, antennas, DRC, LVS | no violation | pass | r31 sign-off |
+| static IR drop | at most 3% per rail | 0.08% | r31 sign-off |
+| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | **1.423 ns (open)**, 0.346 ns | r31 clock report |
+| coarse / fine standard-cell power | at most 15% | 15.0% (r28: 15.1%) | r31 final netlist |
+| hover / fine standard-cell power | at most 40% | 27.0% | r31 final netlist |
+| spare clusters | about 60 on a 150 um grid | 68 clusters, 1,502 cells, all in place at every stage | r31 |
+| free loads for a spare flop | one on each reset net and clock leaf | reset nets 770 of 771; clock leaves 1,341 of 1,358 | r31 flow report |
+| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r31 netlist, bench |
+| coverage | at least 90% | pass | r31 sign-off |
+| mutants | 85% of all, 70% of control | pass | r31 sign-off |
+| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r31 |
 
 ## What is closed and what is open
 
@@ -77,6 +75,15 @@ Release 1.2, closed:
   interface's bound of 24 `axi_clk` cycles on every register access
   (`axi_reset_register`). Each case runs after an old one in the same
   bench run, since the design check allows twelve runs.
+- A strobe in phase 63 of the last idle period before the first slot after
+  a stop-mode commit aligns the timer, and the first slot starts at the
+  timer's next wrap (`commit_phase63`, after `commit_realign`, with a
+  burst and settle variant and a commit at such a strobe). The case fails
+  on the RTL before the mend and passes after it, at BINS = 8 and 6. The
+  reference model now starts the first slot at the first wrap of the timer
+  after the commit instant, and takes every aligning strobe before it as a
+  commit instant, as the specification says; every old case regenerates
+  byte-identical.
 - `make bench-bins6` runs the bench on a copy of the sources at BINS = 6,
   in CI.
 - `make reset-arcs` times the reset assertion through the flops' set and
@@ -86,12 +93,17 @@ Release 1.2, closed:
   signoff`, and `make selftest-reset-arcs` plants delay cells after
   `core_ack` and sees it fail.
 - The routed timing fix stage (`route_fix`) buffers weak drivers on the
-  paths that still miss after the repair rounds. On r27's database it took
-  the flow's setup from -0.303 to -0.034 ns, and sign-off's setup check
-  passes on r28.
+  paths that still miss after the repair rounds and the drivers of pins
+  over their Liberty slew limit, and puts a clock buffer beside register
+  clock pins over 0.19 ns at the slow corner, below sign-off's 150 ps at
+  the typical one. On r30's database it mended the two slew misses of
+  r30's sign-off run (r31).
+- The front-end output registers hold in the cycle of a strobe that
+  withdraws the first slot, so the mend keeps the alignment logic off
+  their gate's compare (r29 missed setup there by 0.188 ns).
 - The version field comes from one tie cell a bit (`u_version`), and the
   cells keep their RTL names through the flow.
-- The spares stage places 67 clusters in free sites after detailed
+- The spares stage places 68 clusters in free sites after detailed
   placement, before the tree, without moving a logic cell, and every later
   stage checks that they are all still in place. The constrained check,
   the floorplan and chain check, the scan-shift trace, the gated-flop
@@ -101,13 +113,16 @@ Release 1.2, closed:
   covering-random-start`, in CI). `make selftest-covering` catches 92 of
   92 planted faults.
 - The mutant proofs hold on the mended sequencer (`make prove-mutants`,
-  with a new invariant on the aligned period), and the four-state reset
-  check passes.
-- r28's `signoff run` and `signoff run --release` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r28's figures).
+  with invariants on the aligned period, on the idle period before the
+  first slot and on a withdrawn slot), and the four-state reset check
+  passes.
+- The test-enable tree check passes on r31: every clock gate takes its
+  test enable from the built tree.
+- r31's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r31's figures).
 
 Release 1.2, open:
 
-- The reset clear arcs miss at the slow corner (-1.864 and -1.209 ns). The
+- The reset clear arcs miss at the slow corner (-1.609 and -1.247 ns). The
   reset trees take 1.5 to 2.2 ns before the clear arc, and the flow's
   repair does not see these paths. Turning the arcs on for the repair
   (trial t15) showed every reset path, 4,457 endpoints, since the flow
@@ -116,19 +131,19 @@ Release 1.2, open:
 - Reset assertion into the output ports, and into the domain's own flops,
   is not timed. The domain's flops are held in reset; the ports' timing
   after an assertion is left to the top.
-- `core_clk` skew is 0.847 ns against 0.80 (r26: 1.257). The SB gate's branch and
-  lane 0's early side set it, as in r26.
-- Coarse search takes 15.1% of fine-scan standard-cell power (1.1: 14.9%).
-- Three AXI clock gates take their test enable through `wire13475`, a
-  buffer that placement's wire repair put on the 470 um net from their
-  driver.
-- A strobe in phase 63 of the last idle period before the first slot
-  after a stop-mode commit does not align the timer, since the next
-  period's control is fixed from phase 63 on. The first window is then
-  aborted. No bench case covers it.
-- One reset net holds seven flops and an antenna diode that the timing
-  fix's routing added, so it has no free load; 17 of 1,338 clock leaves
-  use their eighth load for the skew trim.
+- `core_clk` skew is 1.423 ns against 0.80 (r28: 0.847, r30: 1.391). The
+  register block's SB write data and address, behind the SB gate, are
+  latest (3.70 to 3.84 ns at the slow corner), and the store's
+  `base_valid` bits earliest (2.42 ns). The clock buffer that the timing
+  fix put on `sb_address[1:0]` for their slew added 0.03 ns.
+- Coarse search takes 15.0% of fine-scan standard-cell power, at the
+  limit (r28: 15.1%, 1.1: 14.9%).
+- Until the first slot after a stop-mode commit every strobe aligns the
+  timer, as the specification's rule gives, so a front end whose strobes
+  come 63 cycles apart or less keeps the block idle and starts no slot.
+- One reset net has no free load, and 17 of 1,358 clock leaves use their
+  eighth load for the skew trim. The corner cluster `spare_00_00` has no
+  clock leaf with a free load within 150 um (r28: 4).
 - A used spare flop is not stitched into a scan chain.
 - The metal-only ECO stage (`eco/eco.mk`) and its trials e1 and e2 are
   outside the build and CI. They ran on r26's database and run at commit
