@@ -9,9 +9,9 @@ that a metal change can set, and mends four RTL defects found after its
 first layout (r26). Its latency and throughput are those of 1.1. Its layout
 is r31: ``make signoff`` in an empty build folder of a clean clone at
 ``816041d`` (r30), restarted at ``da809be`` from the routed timing fix
-stage. Its ``signoff run`` ends SIGNOFF PASS (``signoff run --release`` has not run on it yet), but two project
-checks miss (the reset clear arcs and the ``core_clk`` skew target), so it
-is not signed off. Release 1.1 stays the signed-off release and stays
+stage. Its ``signoff run`` and ``signoff run --release`` (at ``0e7f7ea``)
+end SIGNOFF PASS, but two project checks miss (the reset clear arcs and
+the ``core_clk`` skew target), so it is not signed off. Release 1.1 stays the signed-off release and stays
 buildable from ``161803f``.
 
 What changed from 1.1

@@ -84,6 +84,9 @@ The ``signoff run`` with ``--record`` passed every check::
 
     SIGNOFF PASS emr_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+``signoff run --release`` on the same build at ``0e7f7ea`` also ended
+SIGNOFF PASS (29 passed, the record among them).
+
 The project checks found two misses, both in ``signoff/pending``::
 
     core_clk  slow       5277    2.419    2.764    3.842    1.423

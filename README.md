@@ -10,7 +10,7 @@ position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 
 ![routed block, run r31](runs/emr_demod_layout.png)
 
-**Release 1.2** has the RTL and flow of commit `da809be`, and **it is not signed off**.
+**Release 1.2** is at commit `0e7f7ea`, and **it is not signed off**.
 Its layout is run r31: `make signoff` in an empty build folder of a clean
 clone at `816041d` (r30), restarted from the routed timing fix stage
 (`route_fix`) at `da809be` (`runs/r29_phase63.rst`). Release 1.2 adds 68
@@ -22,8 +22,9 @@ accesses that waited for an SB access withdrawn by an AXI reset, and a
 strobe at phase 63 of the last idle period before the first slot that
 did not align the timer. Its latency and throughput are those of 1.1.
 
-r31's `signoff run` at `da809be` ends SIGNOFF PASS: every check passed,
-DRC and LVS among them. `signoff run --release` has not run on r31 yet.
+r31's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
+among them (at `da809be`), and `signoff run --release` passed too (29
+checks, the record among them, at `0e7f7ea`).
 Setup is met with +0.087 ns at the slow corner, hold with +0.079 ns at the
 fast corner, and `core_clk` port skew is 0.336 ns. Release 1.2 is still not signed off, because two of the
 project's own checks miss. Each is listed in `signoff/pending`:
@@ -118,7 +119,7 @@ Release 1.2, closed:
   passes.
 - The test-enable tree check passes on r31: every clock gate takes its
   test enable from the built tree.
-- r31's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r31's figures).
+- r31's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r31's figures). `signoff run --release` on r31 passed as well.
 
 Release 1.2, open:
 
@@ -237,7 +238,7 @@ and the floorplan check's own failing-input test), the flow on to the
 spares stage with the constrained and floorplan checks and their self-test
 there, the covering proof, the covering assertions from random two-state
 starts, the test-enable check, and `signoff run --early` on the placed
-database. On a clean clone at `1b4ea32` it took 6 minutes.
+database. On a clean clone at `0e7f7ea` it took 7.5 minutes, beside a sign-off run.
 
 | target | what it makes |
 |---|---|
