@@ -351,7 +351,9 @@ coil order, with S the rounded spectrum in SB_S:
 * valid bit clear and qualify set: Bf' = sat16(16 S), and the valid bit is
   set. A coil that the pen reaches (raw peak at or above half the threshold)
   is never loaded automatically, so a pen resting on the panel at reset does
-  not become part of the baseline.
+  not become part of those coils' baselines, and no ghost stays once it is
+  lifted. A coil that it reaches more weakly can load with part of its
+  signal, so while such a pen rests it can be found at that coil.
 * otherwise the word is left as it is.
 
 The valid bit used by the pass is the one at pass time. The pass takes three
