@@ -37,14 +37,15 @@ $(FLOW_OUT)/spares.odb: $(FLOW_OUT)/scan.odb flow/spares.tcl flow/clocks.tcl $(B
 	$(call run_stage,spares,$(OPENROAD) flow/spares.tcl)
 	@head -1 $(FLOW_OUT)/reports/spares.txt
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/spares.odb flow/cts.tcl flow/clocks.tcl flow/fanout.tcl $(BACKEND_TCL) $(SDC_FILE)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/spares.odb flow/cts.tcl flow/clocks.tcl flow/fanout.tcl flow/reset_paths.tcl $(BACKEND_TCL) \
+  $(SDC_FILE)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(FLOW_OUT)/reports/cts_sram_taps.txt $(FLOW_OUT)/reports/cts_balance.txt \
 	  $(FLOW_OUT)/reports/cts_timing.txt
 
 # First routes, then two rounds of extraction and repair on it.
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flow/routing.tcl flow/extract.tcl flow/fanout.tcl \
-  flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
+  flow/clocks.tcl flow/reset_paths.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(FLOW_OUT)/reports/route_repaired_timing.txt $(FLOW_OUT)/reports/route_first_summary.txt
 	$(call run_stage,route_extract,EXTRACT_INPUT=$(FLOW_OUT)/route_first.odb \
@@ -59,7 +60,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/route_eco.tcl flo
 # A last round on the routed database's extracted parasitics: strong
 # buffers beside weak drivers on the paths that still miss, then repair.
 $(FLOW_OUT)/route_fix.odb: $(FLOW_OUT)/route.odb flow/route_fix.tcl flow/extract.tcl flow/routing.tcl flow/fanout.tcl \
-  flow/clocks.tcl $(BACKEND_TCL) $(SDC_FILE)
+  flow/clocks.tcl flow/reset_paths.tcl $(BACKEND_TCL) $(SDC_FILE)
 	$(call run_stage,route_fix_extract,EXTRACT_INPUT=$(FLOW_OUT)/route.odb \
 	  EXTRACT_OUTPUT=$(FLOW_OUT)/route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,route_fix,$(OPENROAD) flow/route_fix.tcl)

@@ -783,6 +783,57 @@ proc row_blocks {rows low high x} {
   return 0
 }
 
+# GATES ON THE FAR SIDE OF A MACRO ROW
+# Global placement sets a clock gate where its enable logic pulls it, which
+# can be across a macro row from its registers. The clock then runs to the
+# gate and back across the row, and the branch arrives late: on run r31 the
+# register block's SB gate stood north of SB_S, 530 um from its 47
+# registers, 39 of them south of the row, and they arrived 0.9 to 1.1 ns
+# after the mean of core_clk, far past what the repair rounds can trim.
+# Before the tree is built, such a gate moves to the middle of its largest
+# group of registers by side, and detailed placement legalizes it. Gates
+# held at the clock entry (FIRM) stay. The enable path grows instead, and
+# repair sees it against the gate's own clock, which is early.
+proc move_gates_across_rows {report} {
+  set block [ord::get_db_block]
+  set rows [macro_rows]
+  set handle [open $report w]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
+    if {[$gate getPlacementStatus] in {FIRM LOCKED}} continue
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_xy $iterm] x y
+      dict lappend sides [row_side $rows $y] [list $iterm $x $y]
+    }
+    if {![dict size $sides]} continue
+    set largest [lindex [lsort -integer -decreasing -index 1 [lmap side [dict keys $sides] \
+      {list $side [llength [dict get $sides $side]]}]] 0 0]
+    lassign [pin_xy $output] x y
+    set here [row_side $rows $y]
+    if {$here == $largest} continue
+    lassign [centre [dict get $sides $largest]] cx cy
+    if {![row_blocks $rows [expr {min($here, $largest)}] [expr {max($here, $largest)}] $x]
+        && ![row_blocks $rows [expr {min($here, $largest)}] [expr {max($here, $largest)}] $cx]} continue
+    lassign [$gate getLocation] lx ly
+    $gate setLocation [expr {$lx + $cx - $x}] [expr {$ly + $cy - $y}]
+    $gate setPlacementStatus PLACED
+    incr moved
+    puts $handle [format "%-50s moved from (%.0f, %.0f) to (%.0f, %.0f), beside %d of its %d sinks" [$gate getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
+      [llength [dict get $sides $largest]] [tcl::mathop::+ {*}[lmap side [dict keys $sides] {llength [dict get $sides $side]}]]]
+  }
+  puts $handle "clock gates moved across a macro row to their registers: $moved"
+  close $handle
+  puts [read [open $report]]
+  return $moved
+}
+
 proc split_gate_sides {report {minimum 4}} {
   set block [ord::get_db_block]
   set rows [macro_rows]

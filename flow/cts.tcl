@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/fanout.tcl
+source [file dirname [info script]]/reset_paths.tcl
 
 load_corners $flow_out/spares.odb
 set_parasitics_model
@@ -81,6 +82,7 @@ foreach iterm [[root_net core_clk] getITerms] {
 [$free_root findITerm A] connect [root_net core_clk]
 [$free_root findITerm X] connect $free_net
 puts "free-running registers and far root gates behind core_free_clock: $moved"
+move_gates_across_rows $reports/cts_gate_moves.txt
 split_gate_sides $reports/cts_sides.txt
 
 detailed_placement
@@ -298,10 +300,15 @@ timing_summary cts_tree
 # Setup first, then hold, which also covers the shift paths (scan_en is
 # free in the flow mode) and the SRAM inputs, whose hold time the early SRAM
 # clock only partly covers.
+# Setup repair also sees the reset assertion paths into the SRAM inputs and
+# the other clock (flow/reset_paths.tcl).
+time_reset_arcs $reports/cts_reset_arcs.txt
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
 set cells_setup [llength [$block getInsts]]
+reset_arcs off
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
+reset_arcs on
 set cells_hold [llength [$block getInsts]]
 puts "repair: [expr {$cells_setup - $cells_before}] cells for setup, [expr {$cells_hold - $cells_setup}] for hold"
 

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/reset_paths.tcl
 
 load_corners $flow_out/cts.odb
 set_parasitics_model
@@ -41,6 +42,7 @@ set_layer_adjustments
 pin_access
 routed_globally route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+time_reset_arcs $reports/route_reset_arcs.txt
 timing_summary route_global
 report_checks -path_delay max -group_path_count 30 -format end > $reports/route_global_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_global_paths.txt
@@ -78,7 +80,9 @@ estimate_parasitics -global_routing
 # around the SRAM rows that placement estimates miss, so setup is repaired
 # here whatever the miss.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+reset_arcs off
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
+reset_arcs on
 global_route -start_incremental
 legalize route_timing
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

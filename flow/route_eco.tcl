@@ -3,6 +3,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/fanout.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/reset_paths.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
 # The global routes' estimate reads long nets, most of all those on Metal5
@@ -27,6 +28,7 @@ set_layer_adjustments
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_out/${from}_$corner.spef
 }
+time_reset_arcs $reports/${to}_extracted_reset_arcs.txt
 timing_summary ${to}_extracted
 report_checks -path_delay max -group_path_count 30 -format end > $reports/${to}_extracted_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/${to}_extracted_paths.txt
@@ -54,7 +56,9 @@ set_max_transition 1.5 [current_design]
 repair_design -match_cell_footprint
 buffer_weak_drivers ${to}_extracted
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+reset_arcs off
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose
+reset_arcs on
 legalize ${to}_extracted
 
 # Every net of a new, resized or moved cell, and every net whose pins

@@ -3,6 +3,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/fanout.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/reset_paths.tcl
 
 # TIMING FIX ON THE ROUTED DATABASE
 # The repair rounds can leave a few clock gate enables late. Their paths
@@ -22,6 +23,7 @@ set_layer_adjustments
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_out/route_$corner.spef
 }
+time_reset_arcs $reports/route_fix_reset_arcs.txt
 timing_summary route_fix_extracted
 report_checks -path_delay max -group_path_count 30 -format end > $reports/route_fix_extracted_endpoints.txt
 
@@ -175,7 +177,9 @@ puts [read [open $reports/route_fix_buffers.txt]]
 
 # REPAIR AND LEGALIZATION
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+reset_arcs off
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose
+reset_arcs on
 legalize route_fix
 
 # Every net of a new, resized or moved cell, and every net whose pins
