@@ -584,6 +584,156 @@ proc balance_gate_branches {report} {
   close $handle
 }
 
+# LATE GATED BRANCHES
+# The balance below the gates brings early branches up to the clock's
+# target, but no late branch down. A gate that stands far from its unit's
+# root gate sees the clock through the levels of the root gate's tree, and
+# the tree builder puts more levels below it: on run r31 the register
+# block's SB gate sat behind three levels of its root gate's tree and seven
+# more levels of buffers drove its 47 registers, which arrived 0.3 to 0.5 ns
+# after the target on placement estimates and 0.9 to 1.1 ns after the mean
+# once routed. Each gate whose registers' mean arrival lies after the
+# target sheds levels, one step a round on fresh placement estimates, until
+# it is no longer late:
+# - the gate's clock pin moves up past the buffer that drives its net,
+#   where a buffer drives the net above, that net stays within the fanout
+#   limit, and its driver stands within 300 um of the gate;
+# - otherwise, below the gate, a tree buffer that is the only load of
+#   another one goes, and its loads join the net above, within the fanout
+#   limit. The gates' own drive buffers, the side buffers across macro rows
+#   and the SRAM taps stay.
+proc hop_gate_up {gate} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set cell [$driver getInst]
+  if {![string match {sg13g2_buf_*} [[$cell getMaster] getName]] || [string match {sram_tap_*} [$cell getName]]} {
+    return ""
+  }
+  set above [[$cell findITerm A] getNet]
+  if {$above eq "NULL" || [llength [$above getBTerms]]} {
+    return ""
+  }
+  set top [driver_of $above]
+  if {$top eq "NULL" || ![string match {sg13g2_buf_*} [[[$top getInst] getMaster] getName]]} {
+    return ""
+  }
+  if {[sink_count $above] + 1 > $::fanout_limit} {
+    return ""
+  }
+  lassign [pin_xy $top] x0 y0
+  lassign [pin_xy $pin] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > 300 * $dbu} {
+    return ""
+  }
+  set delay [cell_delay $cell]
+  foreach wired [list $net $above] {
+    if {[$wired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+  $pin disconnect
+  $pin connect $above
+  set name [$cell getName]
+  if {![sink_count $net]} {
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  return [list "clock pin moved up past $name" $delay]
+}
+
+proc collapse_below_gate {gate {arrivals {}}} {
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffers [lmap iterm $loads {expr {[is_tree_cell [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [llength $buffers] == 1} {
+      set cell [lindex $buffers 0]
+      set below [[$cell findITerm X] getNet]
+      if {[string match {sg13g2_buf_*} [[$cell getMaster] getName]]
+          && ![regexp {^(sram_tap|side|gate_drive|branch)_} [$cell getName]]
+          && [sink_count $below] <= $::fanout_limit} {
+        set name [$cell getName]
+        set delay [cell_delay $cell]
+        set affected [registers_below $cell $arrivals]
+        remove_tree_cell $cell
+        return [list "$name removed below the gate" $delay $affected]
+      }
+    }
+    foreach cell $buffers {
+      if {[string match {sram_tap_*} [$cell getName]]} continue
+      lappend queue [[$cell findITerm X] getNet]
+    }
+  }
+  return ""
+}
+
+proc shorten_late_branches {report {margin 0.0}} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  set steps 0
+  foreach round {1 2 3 4 5 6 7 8} {
+    estimate_parasitics -placement
+    set arrivals {}
+    set clock_of {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match {sg13g2_*lgcp_*} [$master getName]]} continue
+        dict set arrivals $iterm [expr {[dict get $corners slow] * 1e9}]
+        dict set clock_of $iterm $clock
+      }
+    }
+    set targets {}
+    foreach clock [lsort -unique [dict values $clock_of]] {
+      set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
+      dict set targets $clock [lindex $times [expr {int(0.95 * [llength $times])}]]
+    }
+    set late {}
+    foreach gate [$block getInsts] {
+      if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
+      if {[$gate getPlacementStatus] in {FIRM LOCKED}} continue
+      set below [registers_below $gate $arrivals]
+      if {![llength $below]} continue
+      set mean [mean [lmap pin $below {dict get $arrivals $pin}]]
+      set target [dict get $targets [dict get $clock_of [lindex $below 0]]]
+      if {$mean > $target + $margin} {
+        lappend late [list $gate $mean $target]
+      }
+    }
+    if {![llength $late]} break
+    set changed 0
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry gate mean target
+      set step [hop_gate_up $gate]
+      if {![llength $step]} {
+        set step [collapse_below_gate $gate]
+      }
+      if {![llength $step]} {
+        puts $handle [format "round %d %-44s mean %.3f ns, target %.3f ns: no step left" $round [$gate getName] $mean $target]
+        continue
+      }
+      puts $handle [format "round %d %-44s mean %.3f ns, target %.3f ns: %s (%.3f ns)" $round [$gate getName] $mean $target \
+        [lindex $step 0] [lindex $step 1]]
+      incr steps
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  puts $handle "steps taken on late gated branches: $steps"
+  close $handle
+  puts [read [open $report]]
+}
+
 # Every clock gate whose output runs more than 50 um gets a buffer beside it:
 # the gate's own drive is weak (run r8: 1.2 ns of slew at a gate that the tree
 # builder left driving 0.23 pF).
@@ -903,6 +1053,9 @@ proc split_gate_sides {report {minimum 4}} {
 #   the net above its parent instead, so its loads keep their short net
 #   (run r19: lane 0's product registers at both corners of the south row
 #   joined on one net 1.6 mm wide, 226 ps of clock slew).
+# - late gate: a clock gate whose registers' mean still lies past the band
+#   sheds levels as at the tree stage (shorten_late_branches), three steps
+#   at most;
 # - early: buf_2 steps at the leaf net's driver, about 0.12 ns each, at most
 #   three, where no register of the net then passes the upper edge.
 # The arrivals are kept by bookkeeping (the delay of each cell removed or
@@ -1128,6 +1281,36 @@ proc trim_branch_skew {report {half 0.35}} {
     }
   }
 
+  # Late gates: a gate whose registers' mean still lies past the band sheds
+  # levels as at the tree stage (shorten_late_branches), three steps at most.
+  set shed 0
+  foreach gate [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
+    if {[$gate getPlacementStatus] in {FIRM LOCKED}} continue
+    set below [registers_below $gate $arrivals]
+    if {![llength $below]} continue
+    set clock [dict get $clock_of [lindex $below 0]]
+    set high [expr {[dict get $medians $clock] + $half}]
+    foreach round {1 2 3} {
+      set mean [mean [lmap pin $below {dict get $arrivals $pin}]]
+      if {$mean <= $high} break
+      set step [hop_gate_up $gate]
+      if {[llength $step]} {
+        set affected $below
+      } else {
+        set step [collapse_below_gate $gate $arrivals]
+        set affected [lindex $step 2]
+      }
+      if {![llength $step]} break
+      foreach pin $affected {
+        dict set arrivals $pin [expr {[dict get $arrivals $pin] - [lindex $step 1]}]
+      }
+      puts $handle [format "late  gate %-51s mean %.3f ns: %s (%.3f ns, %d registers)" [$gate getName] $mean \
+        [lindex $step 0] [lindex $step 1] [llength $affected]]
+      incr shed
+    }
+  }
+
   # Early leaf nets, earliest first. A leaf net that also drives gates or
   # tree cells is left alone.
   set serial 0
@@ -1170,7 +1353,7 @@ proc trim_branch_skew {report {half 0.35}} {
     set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
     puts $handle [format "after (by bookkeeping): %-8s %.3f to %.3f ns" $clock [lindex $times 0] [lindex $times end]]
   }
-  puts $handle "balance cells removed $removed, leaf drivers removed $moved, leaf drivers moved up $hopped, buf_2 steps added $steps"
+  puts $handle "balance cells removed $removed, leaf drivers removed $moved, leaf drivers moved up $hopped, steps on late gates $shed, buf_2 steps added $steps"
   close $handle
   puts [read [open $report]]
 }

@@ -116,6 +116,7 @@ set ::clock_tree_built 1
 read_constraints flow
 buffer_gate_outputs $reports/cts_gate_buffers.txt
 balance_gate_branches $reports/cts_branches.txt
+shorten_late_branches $reports/cts_late_branches.txt
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
@@ -308,7 +309,8 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -ve
 set cells_setup [llength [$block getInsts]]
 reset_arcs off
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
-reset_arcs on
+report_reset_arcs $reports/cts_reset_arcs_repaired.txt
+reset_arcs off
 set cells_hold [llength [$block getInsts]]
 puts "repair: [expr {$cells_setup - $cells_before}] cells for setup, [expr {$cells_hold - $cells_setup}] for hold"
 

@@ -53,17 +53,33 @@ proc time_reset_arcs {report} {
     }
   }
 
-  set before [sta::worst_slack_cmd max]
-  set ::sta_preset_clear_arcs_enabled 1
+  reset_arcs on
   set_false_path -from [all_inputs] -through $clear_pins
   set_false_path -through $clear_pins -to [all_outputs]
   dict for {clock pins} $own {
     set_false_path -from [get_clocks $clock] -through $clear_pins -to $pins
   }
 
-  # What is left: the worst path through a set or clear pin into each kind
-  # of endpoint. Paths that end at a set or clear pin are the deassertion's
-  # recovery checks, which the arcs do not change.
+  set ::reset_clear_pins $clear_pins
+  report_reset_arcs $report
+}
+
+# Hold is repaired with the arcs off: the hold repair adds no delay where
+# setup would then miss, and a reset path that still misses setup would
+# keep it from the SRAM inputs' hold, which sign-off times.
+proc reset_arcs {state} {
+  set ::sta_preset_clear_arcs_enabled [expr {$state eq "on"}]
+}
+
+# The worst path through a set or clear pin into each kind of endpoint,
+# and the worst setup slack with the arcs off and on. The arcs are left on.
+# Paths that end at a set or clear pin are the deassertion's recovery
+# checks, which the arcs do not change.
+proc report_reset_arcs {report} {
+  set clear_pins $::reset_clear_pins
+  reset_arcs off
+  set before [sta::worst_slack_cmd max]
+  reset_arcs on
   set counts {}
   set worst {}
   foreach pin $clear_pins {
@@ -81,7 +97,7 @@ proc time_reset_arcs {report} {
     }
   }
   set handle [open $report w]
-  puts $handle [format "set and clear pins %d; worst setup slack %.3f ns before the arcs, %.3f ns with them" \
+  puts $handle [format "set and clear pins %d; worst setup slack %.3f ns with the arcs off, %.3f ns with them on" \
     [llength $clear_pins] [sta::time_sta_ui $before] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   dict for {kind entry} $worst {
     puts $handle [format "reset paths into %-12s %5d endpoints, worst %7.3f ns at %s" $kind \
@@ -89,11 +105,4 @@ proc time_reset_arcs {report} {
   }
   close $handle
   puts [read [open $report]]
-}
-
-# Hold is repaired with the arcs off: the hold repair adds no delay where
-# setup would then miss, and a reset path that still misses setup would
-# keep it from the SRAM inputs' hold, which sign-off times.
-proc reset_arcs {state} {
-  set ::sta_preset_clear_arcs_enabled [expr {$state eq "on"}]
 }

@@ -82,7 +82,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 reset_arcs off
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -match_cell_footprint -verbose
-reset_arcs on
+report_reset_arcs $reports/route_reset_arcs_repaired.txt
+reset_arcs off
 global_route -start_incremental
 legalize route_timing
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

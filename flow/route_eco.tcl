@@ -58,7 +58,8 @@ buffer_weak_drivers ${to}_extracted
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 reset_arcs off
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose
-reset_arcs on
+report_reset_arcs $reports/${to}_reset_arcs_repaired.txt
+reset_arcs off
 legalize ${to}_extracted
 
 # Every net of a new, resized or moved cell, and every net whose pins

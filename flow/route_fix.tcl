@@ -179,7 +179,8 @@ puts [read [open $reports/route_fix_buffers.txt]]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 reset_arcs off
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose
-reset_arcs on
+report_reset_arcs $reports/route_fix_reset_arcs_repaired.txt
+reset_arcs off
 legalize route_fix
 
 # Every net of a new, resized or moved cell, and every net whose pins
