@@ -592,9 +592,9 @@ proc balance_gate_branches {report} {
 # block's SB gate sat behind three levels of its root gate's tree and seven
 # more levels of buffers drove its 47 registers, which arrived 0.3 to 0.5 ns
 # after the target on placement estimates and 0.9 to 1.1 ns after the mean
-# once routed. Each gate whose registers' mean arrival lies after the
-# target sheds levels, one step a round on fresh placement estimates, until
-# it is no longer late:
+# once routed. Each gate whose registers' mean arrival lies more than
+# $margin ns after the target sheds levels, one step a round on fresh
+# placement estimates, until its mean reaches the target:
 # - the gate's clock pin moves up past the buffer that drives its net,
 #   where a buffer drives the net above, that net stays within the fanout
 #   limit, and its driver stands within 300 um of the gate;
@@ -675,10 +675,12 @@ proc collapse_below_gate {gate {arrivals {}}} {
   return ""
 }
 
-proc shorten_late_branches {report {margin 0.0}} {
+proc shorten_late_branches {report {margin 0.1}} {
   set block [ord::get_db_block]
   set handle [open $report w]
   set steps 0
+  set late {}
+  set targets {}
   foreach round {1 2 3 4 5 6 7 8} {
     estimate_parasitics -placement
     set arrivals {}
@@ -693,27 +695,30 @@ proc shorten_late_branches {report {margin 0.0}} {
         dict set clock_of $iterm $clock
       }
     }
-    set targets {}
-    foreach clock [lsort -unique [dict values $clock_of]] {
-      set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
-      dict set targets $clock [lindex $times [expr {int(0.95 * [llength $times])}]]
-    }
-    set late {}
-    foreach gate [$block getInsts] {
-      if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
-      if {[$gate getPlacementStatus] in {FIRM LOCKED}} continue
-      set below [registers_below $gate $arrivals]
-      if {![llength $below]} continue
-      set mean [mean [lmap pin $below {dict get $arrivals $pin}]]
-      set target [dict get $targets [dict get $clock_of [lindex $below 0]]]
-      if {$mean > $target + $margin} {
-        lappend late [list $gate $mean $target]
+    # The targets and the late gates are set once, from the first round:
+    # a branch that the balance brought up to the target is not late.
+    if {$round == 1} {
+      foreach clock [lsort -unique [dict values $clock_of]] {
+        set times [lsort -real [dict values [dict filter $arrivals script {iterm time} {expr {[dict get $clock_of $iterm] eq $clock}}]]]
+        dict set targets $clock [lindex $times [expr {int(0.95 * [llength $times])}]]
+      }
+      foreach gate [$block getInsts] {
+        if {![string match {sg13g2_*lgcp_*} [[$gate getMaster] getName]]} continue
+        if {[$gate getPlacementStatus] in {FIRM LOCKED}} continue
+        set below [registers_below $gate $arrivals]
+        if {![llength $below]} continue
+        set mean [mean [lmap pin $below {dict get $arrivals $pin}]]
+        if {$mean > [dict get $targets [dict get $clock_of [lindex $below 0]]] + $margin} {
+          lappend late $gate
+        }
       }
     }
-    if {![llength $late]} break
     set changed 0
-    foreach entry [lsort -real -decreasing -index 1 $late] {
-      lassign $entry gate mean target
+    foreach gate $late {
+      set below [registers_below $gate $arrivals]
+      set mean [mean [lmap pin $below {dict get $arrivals $pin}]]
+      set target [dict get $targets [dict get $clock_of [lindex $below 0]]]
+      if {$mean <= $target} continue
       set step [hop_gate_up $gate]
       if {![llength $step]} {
         set step [collapse_below_gate $gate]
