@@ -34,7 +34,11 @@ removal). The assertion is timed through the flops' clear arcs, from each
 synchronizer's second flop into the other clock domain and into the SRAM
 inputs, for setup and hold at the slow and fast corners. Paths from the
 assertion to the domain's own flops need no timing, because those flops are
-held in reset. In the scan modes
+held in reset. The flow's setup repair sees the assertion paths into the
+SRAM inputs and into the other domain, and no other reset path: with the
+set and clear arcs on, the paths into the domain's own registers and clock
+gates, into the outputs and from the inputs are false paths for the
+repair, and hold is repaired with the arcs off. In the scan modes
 (``scan_mode`` high) the synchronizer is bypassed and the pin drives the
 domain reset directly.
 
@@ -685,13 +689,30 @@ each side before the tree is built, and the tree builder makes a tree below
 each of them. Otherwise its leaf clusters mix the two sides, and their wires
 detour round the macros. In run r10 such wires put the registers of a
 records channel up to 1 ns apart on routed wires, which placement estimates
-did not show.
+did not show. A gate that placement left across a macro row from the
+largest group of its registers moves to the middle of that group before
+the tree is built, so that the clock does not cross the row twice.
+
+The balance below the gates brings early branches up to the target but no
+late branch down. After it, a gate whose registers' mean arrival lies more
+than 0.1 ns past the target sheds levels, one step at a time on fresh
+placement estimates, until its mean reaches the target:
+its clock pin moves up past the buffer that drives its net, where a buffer
+drives the net above, within the fanout limit and 300 um of the gate, or
+else a tree buffer below it that is another buffer's only load goes. The
+gates' own drive buffers, the side buffers and the SRAM taps stay. In run
+r31 the register block's SB gate stood north of SB_S, 530 um from its 47
+registers, behind three levels of its root gate's tree with seven more
+below it, and its registers arrived 0.9 to 1.1 ns after the ``core_clk``
+mean.
 
 Each repair round on extracted parasitics after routing brings back the
 leaf nets whose registers lie more than 0.35 ns from their clock's median
 arrival at the slow corner: above a late leaf net a balance cell or the
 leaf's own driver goes, where no register below it then falls under the
-band, and an early leaf net gets ``buf_2`` steps at its driver.
+band, a gate whose registers' mean still lies past the band sheds up to
+three levels as at the tree stage, and an early leaf net gets ``buf_2``
+steps at its driver.
 
 The skew of a tree is the spread of its register clock arrivals at the slow
 corner, SRAMs aside:
