@@ -12,6 +12,18 @@
 # works on the reset paths that matter and on no other. The exceptions are
 # the flow's own: the sign-off constraints are unchanged, and make
 # reset-arcs judges the result.
+
+# The clock at a register's clock pin, or "" where none reaches it (a
+# spare flop's clock pin is tied).
+proc pin_clock {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set pin [sta::find_pin [pin_name $iterm]]
+  set clocks [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]
+  return [lindex $clocks 0]
+}
+
 proc time_reset_arcs {report} {
   set block [ord::get_db_block]
   set clear_pins {}
@@ -34,30 +46,44 @@ proc time_reset_arcs {report} {
   sta::worst_slack_cmd max
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    # A spare flop's clock pin is tied and has no clock.
-    set pin [sta::find_pin [pin_name $clock_pin]]
-    set clocks [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]
-    if {![llength $clocks]} continue
-    set clock [lindex $clocks 0]
+    set clock [pin_clock [$inst findITerm CLK]]
+    if {$clock eq ""} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B}} continue
       dict lappend own $clock [sta::find_pin [pin_name $iterm]]
     }
   }
+
+  # The registers that launch the reset assertion: the start points behind
+  # the set and clear pins (the synchronizers' second stages), by clock.
+  # The exceptions name these start points and not whole clocks: a clock
+  # in -from puts the exception's state on every path of that clock, and
+  # printing it for each clock arrival that the flow asks for took minutes
+  # (a trial route round spent over 20 minutes in its skew trim).
+  set starts {}
+  foreach pin [get_fanin -to $clear_pins -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set clock [pin_clock $iterm]
+    if {$clock ne ""} {
+      dict lappend starts $clock $pin
+    }
+  }
   foreach clock {core_clk axi_clk} {
     if {![dict exists $own $clock]} {
       fail "time_reset_arcs: no register input clocked by $clock"
     }
+    if {![dict exists $starts $clock]} {
+      fail "time_reset_arcs: no $clock register launches a reset"
+    }
   }
 
   reset_arcs on
-  set_false_path -from [all_inputs] -through $clear_pins
+  set_false_path -from [all_inputs -no_clocks] -through $clear_pins
   set_false_path -through $clear_pins -to [all_outputs]
   dict for {clock pins} $own {
-    set_false_path -from [get_clocks $clock] -through $clear_pins -to $pins
+    set_false_path -from [dict get $starts $clock] -through $clear_pins -to $pins
   }
 
   set ::reset_clear_pins $clear_pins
