@@ -7,17 +7,17 @@ Release 1.2 (not signed off)
 Release 1.2 of ``emr_demod`` adds spare cell clusters and a version field
 that a metal change can set, and mends four RTL defects found after its
 first layout (r26). Its latency and throughput are those of 1.1. Its layout
-is r31: ``make signoff`` in an empty build folder of a clean clone at
-``816041d`` (r30), restarted at ``da809be`` from the routed timing fix
-stage. Its ``signoff run`` and ``signoff run --release`` (at ``0e7f7ea``)
-end SIGNOFF PASS, but two project checks miss (the reset clear arcs and
-the ``core_clk`` skew target), so it is not signed off. Release 1.1 stays the signed-off release and stays
-buildable from ``161803f``.
+is r32: ``make signoff`` in an empty build folder of a clean clone at
+``7107508``. Its ``signoff run`` ends SIGNOFF PASS, and the clock report
+meets the ``core_clk`` skew target (0.693 ns), but the reset clear-arc check
+misses: the AXI reset's assertion into the register block's ``core_clk``
+logic by 0.202 ns at the slow corner. So it is not signed off. Release 1.1
+stays the signed-off release and stays buildable from ``161803f``.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A spares stage after scan places 68 clusters (in r31) on a grid of about 150 um
+* A spares stage after scan places 68 clusters (in r32) on a grid of about 150 um
   (``flow/spares.tcl``), in free sites after the logic's detailed
   placement and before the tree, with every other cell held. Each holds two
   scan flops with reset, a mux, two NAND, two NOR, an AOI, an OAI, an XOR,
@@ -66,6 +66,13 @@ What changed from 1.1
 * ``make reset-arcs`` times the reset assertion through the flops' clear
   arcs into the other clock domain and the SRAM inputs, and runs in ``make
   signoff``.
+* The flow's setup repair sees those reset assertion paths and no other
+  reset path (``flow/reset_paths.tcl``); hold is repaired with the set and
+  clear arcs off.
+* Before the tree, a clock gate across a macro row from most of its
+  registers moves to them. A gated branch more than 0.1 ns past the tree's
+  target sheds tree levels at the tree stage, and each extracted round's
+  skew trim does the same for gates still past its band.
 * The metal-only ECO stage (``make eco``, ``eco/``) ran on the first layout
   (r26) and is now outside the build. It runs at ``7d97ccd``.
 
@@ -85,15 +92,17 @@ Runs it rests on
   r27).
 * r29 to r31 (``runs/r29_phase63.rst``): the layout of the phase-63 mend.
   r29 missed setup, r30 missed two slew limits, and r31 is r30's build
-  with the extended timing fix stage.
+  with the extended timing fix stage. r31's ``core_clk`` skew (1.423 ns)
+  and core reset into the SRAM inputs (-1.609 ns) were worse than r28's.
+* t17 to t19, r32a and r32 (``runs/r32_skew_reset.rst``): the flow's
+  mend of those two figures, and the layout of release 1.2.
 
 What is open
 ~~~~~~~~~~~~
 
-The reset clear arcs at the slow corner and the ``core_clk`` skew target,
-each listed in ``signoff/pending``. Coarse search power at the limit
-(15.0%), a used spare flop outside the scan chains, and the other entries
-of ``README.md``.
+The AXI reset's clear arcs into ``core_clk`` at the slow corner
+(-0.202 ns, listed in ``signoff/pending``), a used spare flop
+outside the scan chains, and the other entries of ``README.md``.
 
 Release 1.1
 -----------

@@ -691,3 +691,53 @@ included). A record of each run that decided something is beside this table.
      - 0
      - 42,710 / 737,467
      - ``r29_phase63.rst``
+   * - t17
+     - ``816041d``; flow at ``3ca9788`` (gate moves, reset paths in the repair), from r30's spares-stage database
+     - global route; stopped in detailed routing
+     - -0.737 (tree stage, ordinary paths)
+     - -6.99
+     - +0.074 (slow, tree stage)
+     - --
+     - --
+     - --
+     - ``r32_skew_reset.rst``
+   * - t18
+     - ``816041d``; late branches, first form, from r30's spares-stage database, 6 threads
+     - tree stage
+     - -0.737 (tree stage, with the reset paths)
+     - -27.46
+     - +0.074 (slow, tree stage)
+     - --
+     - --
+     - --
+     - ``r32_skew_reset.rst``
+   * - t19
+     - ``816041d``; late branches with no margin and a moving target, from r30's spares-stage database
+     - tree stage; stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r32_skew_reset.rst``
+   * - r32a
+     - ``816041d``; ``make signoff`` in a clean clone at ``2774d1d``
+     - first extracted round; stopped in its skew trim
+     - -0.490 (first routed database, ordinary paths)
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``r32_skew_reset.rst``
+   * - r32
+     - ``816041d``; ``make signoff`` in a clean clone at ``7107508``
+     - GDS and ``signoff run``: SIGNOFF PASS; one project check misses (reset clear arcs, AXI reset into ``core_clk``)
+     - +0.100 (sign-off)
+     - 0
+     - +0.081 (fast, sign-off)
+     - 0
+     - 0
+     - 42,505 / 737,287
+     - ``r32_skew_reset.rst``
