@@ -141,7 +141,9 @@ took a step on a gate; before each trim ``core_clk`` lay within 2.51 to
 
 Setup +0.100 ns at the slow corner, hold +0.081 ns at the fast corner,
 ``core_clk`` port skew 0.338 ns, register clock pin slew 84 ps at the
-typical corner, IR drop 0.073%. ``signoff run --release`` was not run.
+typical corner, IR drop 0.073%. ``signoff run --release`` on the same build,
+with the clone at ``f0649b0`` (documents and records only), also ended
+SIGNOFF PASS (29 checks, the record among them).
 
 The project checks::
 
@@ -202,6 +204,6 @@ Two figures are worse than r31's, both within their limits: the
 Not checked
 -----------
 
-``signoff run --release`` did not run on r32. No trial ECO ran on it.
+No trial ECO ran on r32.
 The scripts of the metal-only ECO stage and its trials stay outside the
 build and run at ``7d97ccd``.
