@@ -831,11 +831,13 @@ proc port_registers {} {
   return [dict values $found]
 }
 
-# Each port register whose clock arrives more than 0.3 ns from its clock's
-# mean over the port registers, at the slow corner, is moved: an early one
-# gets delay cells in front of its clock pin, a late one takes its clock one
-# net up its own branch (never past a gate). Sign-off allows 0.5 ns.
-proc tune_port_registers {report update} {
+# Each port register whose clock arrives more than the band (0.3 ns at the
+# tree stage, 0.25 ns in the extracted rounds) from its clock's mean over the
+# port registers, at the slow corner, is moved: an early one gets delay cells
+# in front of its clock pin, a late one takes its clock one net up its own
+# branch (never past a gate), or else a stronger buffer above it (see
+# below). Sign-off allows 0.5 ns.
+proc tune_port_registers {report update {band 0.3}} {
   set handle [open $report w]
   set serial 0
   set block [ord::get_db_block]
@@ -854,12 +856,13 @@ proc tune_port_registers {report update} {
     dict for {clock entries} $arrivals {
       set centre [mean [lmap entry $entries {lindex $entry 1}]]
       if {$round == 1} {
-        puts $handle [format "%s: %d port registers, mean %.3f ns at the slow corner" $clock [llength $entries] $centre]
+        puts $handle [format "%s: %d port registers, mean %.3f ns at the slow corner, band %.2f ns" \
+          $clock [llength $entries] $centre $band]
       }
       foreach entry $entries {
         lassign $entry clock_pin time
         set offset [expr {$time - $centre}]
-        if {abs($offset) <= 0.3} continue
+        if {abs($offset) <= $band} continue
         set name [[$clock_pin getInst] getName]
         lassign [pin_xy $clock_pin] x y
         if {$offset < 0} {
@@ -868,15 +871,63 @@ proc tune_port_registers {report update} {
           puts $handle [format "round %d: %s %.3f ns early, %s in front" $round $name [expr {-$offset}] $master]
           incr moved
         } else {
-          set driver [driver_of [$clock_pin getNet]]
+          # A late register moves up one net where that net's arrival lies
+          # nearer the mean, a buffer drives it, and it keeps a free load
+          # for a spare flop, and where its own net keeps another load.
+          # Otherwise a delay cell that drives its net or the net above
+          # takes the next shorter variant, or else the buffer that drives
+          # the net above, or its own net's buffer, takes the next size up
+          # where a buffer drives that buffer's input: behind a delay cell
+          # a larger buffer loads it and arrives later (trial t22). In
+          # trial t20 the net above r32's latest port register held eight
+          # loads already.
+          set net [$clock_pin getNet]
+          set driver [driver_of $net]
           if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
             puts $handle [format "round %d: %s %.3f ns late, no net above it in its branch" $round $name $offset]
             continue
           }
-          set upper [[[$driver getInst] findITerm A] getNet]
-          $clock_pin disconnect
-          $clock_pin connect $upper
-          puts $handle [format "round %d: %s %.3f ns late, moved up to %s" $round $name $offset [$upper getName]]
+          set input [[$driver getInst] findITerm A]
+          set upper [$input getNet]
+          set upper_driver [driver_of $upper]
+          set above [lindex [clock_of [pin_name $input]] 1]
+          if {abs($above - $centre) < $offset && [load_count $upper] < 7 && [load_count $net] > 1
+              && $upper_driver ne "NULL" && [string match sg13g2_buf_* [[[$upper_driver getInst] getMaster] getName]]} {
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            puts $handle [format "round %d: %s %.3f ns late, moved up to %s" $round $name $offset [$upper getName]]
+            incr moved
+            continue
+          }
+          set step ""
+          set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+          foreach candidate [list $driver $upper_driver] {
+            if {$candidate eq "NULL"} continue
+            set cell [$candidate getInst]
+            set master [[$cell getMaster] getName]
+            if {![dict exists $shorter $master]} continue
+            set step "[$cell getName] $master to [dict get $shorter $master]"
+            $cell swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
+            break
+          }
+          foreach candidate [list $upper_driver $driver] {
+            if {$step ne ""} break
+            if {$candidate eq "NULL"} continue
+            set cell [$candidate getInst]
+            set size [lsearch -exact $::clock_buffer_sizes [[$cell getMaster] getName]]
+            if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1} continue
+            set feed [driver_of [[$cell findITerm A] getNet]]
+            if {$feed eq "NULL" || ![string match sg13g2_buf_* [[[$feed getInst] getMaster] getName]]} continue
+            set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+            set step "[$cell getName] [[$cell getMaster] getName] to $larger"
+            $cell swapMaster [[ord::get_db] findMaster $larger]
+          }
+          if {$step eq ""} {
+            puts $handle [format "round %d: %s %.3f ns late, no net above to take and no buffer to strengthen" \
+              $round $name $offset]
+            continue
+          }
+          puts $handle [format "round %d: %s %.3f ns late, %s" $round $name $offset $step]
           incr moved
         }
       }
@@ -894,6 +945,81 @@ proc tune_port_registers {report update} {
     set spread [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $centre)}}]]
     puts $handle [format "%s: mean %.3f ns, largest distance from it %.3f ns" $clock $centre $spread]
   }
+  close $handle
+  puts [read [open $report]]
+}
+
+# SLOW LEAF NETS
+# Register clock pins whose slew at the slow corner is over the limit. The
+# net's driver, where it is a buf_1 to buf_8, takes the next size up (one
+# step a call); where it is a buf_16 or no buffer, a buf_8 at the centre of
+# the slow pins takes them. Run r32 ended with 84 ps at the typical corner
+# (0.139 ns at the slow one) on three registers of a leaf net that a buf_4
+# drove across 140 x 136 um; r31 ended with 78 ps.
+set ::clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc strengthen_clock_leaves {report limit} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clock_pin [sta::sta_to_db_pin $pin]
+    set inst [$clock_pin getInst]
+    if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {[$clock_pin getNet] eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict lappend slow [[$clock_pin getNet] getName] [list $clock_pin $slew]
+    }
+  }
+  set sizes $::clock_buffer_sizes
+  set handle [open $report w]
+  puts $handle "register clock pins over $limit ns at the slow corner: [dict size $slow] leaf nets"
+  set index 0
+  set resized 0
+  set added 0
+  dict for {name sinks} $slow {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    set size [lsearch -exact $sizes $master]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      set larger [lindex $sizes [expr {$size + 1}]]
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $larger]
+      puts $handle [format "%-60s %d pins, worst %.3f ns: %s %s to %s" $name [llength $sinks] $worst \
+        [[$driver getInst] getName] $master $larger]
+      incr resized
+      continue
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [pin_xy [lindex $sink 0]] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {round($x / [llength $sinks])}]
+    set y [expr {round($y / [llength $sinks])}]
+    while {[$block findInst clock_slew_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_slew_buffer_${index}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach sink $sinks {
+      set clock_pin [lindex $sink 0]
+      $clock_pin disconnect
+      $clock_pin connect $output
+    }
+    puts $handle [format "%-60s %d pins, worst %.3f ns: clock_slew_buffer_%d (driver %s)" $name [llength $sinks] \
+      $worst $index [expr {$master eq "" ? "none" : $master}]]
+    incr added
+  }
+  puts $handle "leaf drivers resized $resized, clock buffers added $added"
   close $handle
   puts [read [open $report]]
 }

@@ -51,7 +51,15 @@ remove_fillers
 global_route -start_incremental
 balance_trees $reports/${to}_extracted_balance.txt {}
 tune_sram_leads $reports/${to}_extracted_leads.txt {}
+# Register clock pins over 0.12 ns at the slow corner (about 73 ps at the
+# typical one) get a stronger leaf driver before the skew trim measures the
+# leaves, and the port registers are brought within 0.25 ns of their mean
+# after it: the tree stage holds them within 0.3 ns on placement estimates,
+# and r32's routed wires put one 0.43 ns late (0.338 ns at sign-off).
+strengthen_clock_leaves $reports/${to}_extracted_leaf_slew.txt 0.12
 trim_branch_skew $reports/${to}_extracted_skew.txt
+tune_port_registers $reports/${to}_extracted_port_registers.txt {} 0.25
+remove_series_rebuffers $reports/${to}_extracted_rebuffers.txt
 set_max_transition 1.5 [current_design]
 repair_design -match_cell_footprint
 buffer_weak_drivers ${to}_extracted

@@ -71,14 +71,11 @@ foreach line [split $paths "\n"] {
 
 # SLEW LIMITS
 # The repair rounds do not look at the typical corner, where sign-off holds
-# register clock pins to 150 ps, and the skew trim can leave a leaf's far
-# sinks on the long wire of the buffer above it (r30: 0.33 ns at the slow
-# corner on two records flops, 253 ps at the typical one). Register clock
-# pins over 0.19 ns at the slow corner, which is below 150 ps at the typical
-# one, get a clock buffer at their centre. A data pin over its Liberty limit
-# at the slow corner (r30: an SRAM write enable behind a buf_1 on a 400 um
-# net) adds its driver to the weak ones.
-set clock_slew_limit 0.19
+# register clock pins to 150 ps. Register clock pins still over 0.12 ns at
+# the slow corner (about 73 ps at the typical one) get a stronger leaf
+# driver or a clock buffer at their centre (strengthen_clock_leaves). A data
+# pin over its Liberty limit at the slow corner (r30: an SRAM write enable
+# behind a buf_1 on a 400 um net) adds its driver to the weak ones.
 utl::redirectStringBegin
 report_check_types -max_slew -violators -scenes slow -digits 3
 set violators [utl::redirectStringEnd]
@@ -101,52 +98,7 @@ foreach line [split $violators "\n"] {
   dict set weak [$net getName] [list $net $driver_name $slew $driver]
 }
 
-set far_sinks {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set clock_pin [sta::sta_to_db_pin $pin]
-  set inst [$clock_pin getInst]
-  if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-  if {[$clock_pin getNet] eq "NULL"} continue
-  set slew [get_property $pin slew_max]
-  if {$slew > $clock_slew_limit} {
-    dict lappend far_sinks [[$clock_pin getNet] getName] [list $clock_pin $slew]
-  }
-}
-
-set handle [open $reports/route_fix_clock_buffers.txt w]
-puts $handle "clock buffers for register clock pins over $clock_slew_limit ns at the slow corner"
-set index 0
-dict for {name sinks} $far_sinks {
-  set net [$block findNet $name]
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [[lindex $sink 0] getAvgXY] found sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-  }
-  set x [expr {round($x / [llength $sinks])}]
-  set y [expr {round($y / [llength $sinks])}]
-  while {[$block findInst clock_slew_buffer_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_slew_buffer_${index}_out]
-  $output setSigType CLOCK
-  foreach sink $sinks {
-    lassign $sink clock_pin slew
-    $clock_pin disconnect
-    $clock_pin connect $output
-    puts $handle [format "%-50s slew %.3f  clock_slew_buffer_%d" \
-      "[[$clock_pin getInst] getName]/CLK" $slew $index]
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-}
-close $handle
-puts [read [open $reports/route_fix_clock_buffers.txt]]
+strengthen_clock_leaves $reports/route_fix_clock_buffers.txt 0.12
 
 set index 0
 set handle [open $reports/route_fix_buffers.txt w]
@@ -176,6 +128,7 @@ close $handle
 puts [read [open $reports/route_fix_buffers.txt]]
 
 # REPAIR AND LEGALIZATION
+remove_series_rebuffers $reports/route_fix_rebuffers.txt
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 reset_arcs off
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -match_cell_footprint -verbose

@@ -155,3 +155,56 @@ proc buffer_weak_drivers {stage} {
   close $handle
   puts "slew buffers at $stage: [dict size $weak]"
 }
+
+# SERIES REBUFFERS
+# The setup repair strings rebuffer cells in series on side paths, most of
+# them on the reset trees, where each isolates nothing: on r32, 102
+# rebuffers drove one buffer and nothing else, and five buf_16 in a row
+# carried the AXI reset 0.6 ns to u_axi.axi_address[10]. Before each routed
+# repair, every rebuffer whose only load is another buffer goes; the nets
+# that it joined lose their wires, so that the router draws them again.
+proc remove_series_rebuffers {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1} continue
+    set load [[lindex $sinks 0] getInst]
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    lappend names [$inst getName]
+    lappend loads [$load getName]
+  }
+  set handle [open $report w]
+  puts $handle "rebuffers whose only load is another buffer: [llength $names]"
+  foreach name $names load $loads {
+    puts $handle "$name -> $load"
+  }
+  close $handle
+  # By hand in the database: the resizer's remove_buffers stops with GRT-0703
+  # on a routed net during an incremental global route (trial t21).
+  set rerouted {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set sink [lindex [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    $sink disconnect
+    $sink connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict set rerouted [$input getName] 1
+  }
+  foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "removed [llength $names] series rebuffers"
+}
