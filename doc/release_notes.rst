@@ -61,9 +61,13 @@ What changed from 1.1
   model follows the corrected rule for the first slot after a stop-mode
   commit.
 * The routed timing fix stage (``flow/route_fix.tcl``) buffers weak
-  drivers on the paths that still miss after the repair rounds, the
-  drivers of pins over their Liberty slew limit, and register clock pins
-  over 0.19 ns at the slow corner.
+  drivers on the paths that still miss after the repair rounds and the
+  drivers of pins over their Liberty slew limit.
+* Each repair round on extracted parasitics and the routed timing fix give
+  a leaf net with a register clock pin over 0.12 ns of slew at the slow
+  corner a driver one size larger, or a clock buffer. Each round brings the
+  port registers within 0.25 ns of their clock's mean arrival, and removes
+  rebuffer cells whose only load is another buffer.
 * ``make reset-arcs`` times the reset assertion through the flops' clear
   arcs into the other clock domain and the SRAM inputs, and runs in ``make
   signoff``.

@@ -38,7 +38,11 @@ held in reset. The flow's setup repair sees the assertion paths into the
 SRAM inputs and into the other domain, and no other reset path: with the
 set and clear arcs on, the paths into the domain's own registers and clock
 gates, into the outputs and from the inputs are false paths for the
-repair, and hold is repaired with the arcs off. In the scan modes
+repair, and hold is repaired with the arcs off. Before each repair on
+extracted parasitics, every rebuffer cell whose only load is another
+buffer goes: the setup repair strings such cells on the reset trees, where
+they isolate no load and only add delay (five ``buf_16`` in a row carried
+the AXI reset to ``u_axi.axi_address[10]`` in run r32). In the scan modes
 (``scan_mode`` high) the synchronizer is bypassed and the pin drives the
 domain reset directly.
 
@@ -682,7 +686,15 @@ its read data registers is too long is trimmed with a delay cell for each
 two trees' crossing registers lie over 0.7 ns apart, ``buf_4`` steps below
 that.
 Every port register is held within 0.3 ns of its clock's mean arrival over
-the port registers, inside sign-off's 0.5 ns.
+the port registers at the tree stage, on placement estimates, and within
+0.25 ns in each repair round on extracted parasitics, inside sign-off's
+0.5 ns. An early one gets delay cells in front of its clock pin. A late one
+takes its clock one net up its branch where that net's arrival lies nearer
+the mean, a buffer drives it and it keeps a free load; otherwise the buffer
+that drives the net above, or else its own net's buffer, takes the next
+size up. In run r32 routed wires put ``u_readout.frame_measured[12]`` 0.43
+ns after the mean (0.338 ns at sign-off), below a net that already held
+eight loads.
 
 A gate whose registers lie on both sides of a macro row gets a ``buf_8`` for
 each side before the tree is built, and the tree builder makes a tree below
@@ -712,7 +724,13 @@ arrival at the slow corner: above a late leaf net a balance cell or the
 leaf's own driver goes, where no register below it then falls under the
 band, a gate whose registers' mean still lies past the band sheds up to
 three levels as at the tree stage, and an early leaf net gets ``buf_2``
-steps at its driver.
+steps at its driver. Before that, a leaf net with a register clock pin over
+0.12 ns of slew at the slow corner (about 73 ps at the typical one, against
+sign-off's 150 ps) gets its driver one size larger, or a ``buf_8`` at the
+centre of those pins where the driver is a ``buf_16`` or no buffer, and the
+routed timing fix does the same for pins still over. Run r32 ended at 84 ps
+on three registers of a leaf net that a ``buf_4`` drove across 140 x 136
+um.
 
 The skew of a tree is the spread of its register clock arrivals at the slow
 corner, SRAMs aside:

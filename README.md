@@ -93,9 +93,13 @@ Release 1.2, closed:
   `core_ack` and sees it fail.
 - The routed timing fix stage (`route_fix`) buffers weak drivers on the
   paths that still miss after the repair rounds and the drivers of pins
-  over their Liberty slew limit, and puts a clock buffer beside register
-  clock pins over 0.19 ns at the slow corner, below sign-off's 150 ps at
-  the typical one.
+  over their Liberty slew limit. Each repair round on extracted
+  parasitics, and the routed timing fix, give a leaf net with a register
+  clock pin over 0.12 ns of slew at the slow corner (about 73 ps at the
+  typical one) a driver one size larger, or a clock buffer at those pins'
+  centre; each round also brings the port registers within 0.25 ns of
+  their clock's mean arrival, and removes rebuffer cells whose only load
+  is another buffer (`flow/clocks.tcl`, `flow/routing.tcl`).
 - The flow's setup repair, at the tree, at global route, in both extracted
   rounds and in the routed timing fix, sees the reset assertion through
   the set and clear arcs into the SRAM inputs and into the other clock
