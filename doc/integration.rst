@@ -8,7 +8,7 @@ Metal2 (north and south), and the supplies are vertical TopMetal1 straps.
 These notes give what the top must provide and what it receives. What is
 seen at the ports is specified in the emr_demod interface. The figures
 below are those of release 1.1's release run r22. Release 1.2 (spare
-cells and the RTL mends, layout r32) is not signed off, so its views are
+cells and the RTL mends, layout r33) is not signed off, so its views are
 not handed off. Its outline, pins and pin order are 1.1's.
 
 Placement
@@ -265,10 +265,10 @@ Scan
 Spare cells
 -----------
 
-The block holds 68 spare clusters in r32 for a metal-only change, one at each
+The block holds 68 spare clusters in r33 for a metal-only change, one at each
 point of a grid of about 150 um over the standard-cell area (13 columns by
 8 rows, less the points inside a macro, its halo or the root gates' block
-at the ``core_clk`` entry). ``runs/emr_demod_spares.png`` marks them on r32.
+at the ``core_clk`` entry). ``runs/emr_demod_spares.png`` marks them on r33.
 A cluster holds:
 
 =======================  =====  ==========================================

@@ -7,18 +7,17 @@ Release 1.2 (not signed off)
 Release 1.2 of ``emr_demod`` adds spare cell clusters and a version field
 that a metal change can set, and mends four RTL defects found after its
 first layout (r26). Its latency and throughput are those of 1.1. Its layout
-is r32: ``make signoff`` in an empty build folder of a clean clone at
-``7107508``. Its ``signoff run`` and ``signoff run --release`` (at
-``f0649b0``) end SIGNOFF PASS, and the clock report
-meets the ``core_clk`` skew target (0.693 ns), but the reset clear-arc check
-misses: the AXI reset's assertion into the register block's ``core_clk``
-logic by 0.202 ns at the slow corner. So it is not signed off. Release 1.1
+is r33: ``make signoff`` in an empty build folder of a clean clone at
+``46e2c87``. Its ``signoff run`` ends SIGNOFF PASS, and the clock report
+meets the ``core_clk`` skew target (0.775 ns), but the reset clear-arc check
+misses: the AXI reset's assertion into the register block's error-flag
+clock gate by 0.039 ns at the slow corner. So it is not signed off. Release 1.1
 stays the signed-off release and stays buildable from ``161803f``.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A spares stage after scan places 68 clusters (in r32) on a grid of about 150 um
+* A spares stage after scan places 68 clusters (in r33) on a grid of about 150 um
   (``flow/spares.tcl``), in free sites after the logic's detailed
   placement and before the tree, with every other cell held. Each holds two
   scan flops with reset, a mux, two NAND, two NOR, an AOI, an OAI, an XOR,
@@ -100,13 +99,17 @@ Runs it rests on
   with the extended timing fix stage. r31's ``core_clk`` skew (1.423 ns)
   and core reset into the SRAM inputs (-1.609 ns) were worse than r28's.
 * t17 to t19, r32a and r32 (``runs/r32_skew_reset.rst``): the flow's
-  mend of those two figures, and the layout of release 1.2.
+  mend of those two figures. r32's port skew (0.338 ns) and clock pin
+  slew (84 ps) were worse than r31's.
+* t20 to t23 and r33 (``runs/r33_port_skew_slew.rst``): the routed
+  rounds' port register band, leaf slew step and series rebuffer removal,
+  and the layout of release 1.2.
 
 What is open
 ~~~~~~~~~~~~
 
 The AXI reset's clear arcs into ``core_clk`` at the slow corner
-(-0.202 ns, listed in ``signoff/pending``), a used spare flop
+(-0.039 ns, listed in ``signoff/pending``), a used spare flop
 outside the scan chains, and the other entries of ``README.md``.
 
 Release 1.1

@@ -741,3 +741,53 @@ included). A record of each run that decided something is beside this table.
      - 0
      - 42,505 / 737,287
      - ``r32_skew_reset.rst``
+   * - t20
+     - ``816041d``; routed rounds' first form (leaf slew step, port registers one net up, hold margin 0.12 ns in the timing fix), from r32's ``route_first`` database
+     - GDS; ``signoff run --only slack,clocks,electrical``: electrical fails (fanout 9 of 8)
+     - +0.039 (sign-off)
+     - 0
+     - +0.099 (fast, sign-off)
+     - 0
+     - --
+     - --
+     - ``r33_port_skew_slew.rst``
+   * - t21
+     - ``816041d``; t20 with the series rebuffers removed, from r32's ``route_first`` database
+     - GDS; ``signoff run --only slack,clocks,electrical``: electrical fails (fanout 9 of 8)
+     - +0.066 (sign-off)
+     - 0
+     - +0.090 (fast, sign-off)
+     - 0
+     - --
+     - --
+     - ``r33_port_skew_slew.rst``
+   * - t22
+     - ``816041d``; buffers grown above late port registers, from r32's ``route_first`` database
+     - first extracted round; stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r33_port_skew_slew.rst``
+   * - t23
+     - ``816041d``; flow at ``88ab95a``, from r32's ``route_first`` database
+     - GDS; full ``signoff run`` against r32's record: every check passed but the record (excepted endpoints 10,768, recorded 10,764)
+     - +0.115 (sign-off)
+     - 0
+     - +0.081 (fast, sign-off)
+     - 0
+     - --
+     - --
+     - ``r33_port_skew_slew.rst``
+   * - r33
+     - ``816041d``; ``make signoff`` in a clean clone at ``46e2c87``
+     - GDS and ``signoff run``: SIGNOFF PASS; one project check misses (reset clear arcs, AXI reset into ``core_clk``, one endpoint)
+     - +0.115 (sign-off)
+     - 0
+     - +0.081 (fast, sign-off)
+     - 0
+     - 0
+     - 42,495 / 738,381
+     - ``r33_port_skew_slew.rst``

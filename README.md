@@ -8,11 +8,11 @@ sends the controller MCU per-channel peaks, the pen frequency (tip pressure),
 position and tilt as 64-bit records. It is one flat block on IHP SG13G2 at
 144 MHz with eight SRAM macros and an AXI4-Lite register port.
 
-![routed block, run r32](runs/emr_demod_layout.png)
+![routed block, run r33](runs/emr_demod_layout.png)
 
-**Release 1.2** is at commit `7107508`, and **it is not signed off**; later commits change only documents and records.
-Its layout is run r32: `make signoff` in an empty build folder of a clean
-clone at `7107508` (`runs/r32_skew_reset.rst`). Release 1.2 adds 68
+**Release 1.2** is at commit `46e2c87`, and **it is not signed off**; later commits change only documents and records.
+Its layout is run r33: `make signoff` in an empty build folder of a clean
+clone at `46e2c87` (`runs/r33_port_skew_slew.rst`). Release 1.2 adds 68
 spare cell clusters and an ID version field driven by tie cells to 1.1,
 and mends four RTL defects found after the first layout of 1.2 (r26): a
 stray strobe at phase 63 of the readout period that aligned the timer,
@@ -21,44 +21,44 @@ accesses that waited for an SB access withdrawn by an AXI reset, and a
 strobe at phase 63 of the last idle period before the first slot that
 did not align the timer. Its latency and throughput are those of 1.1.
 
-r32's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
-among them (28 checks, with `--record`, at `7107508`), and `signoff run
---release` passed too (29 checks, the record among them, at `f0649b0`).
-Setup is met with +0.100 ns at the slow corner, hold with +0.081 ns at the
-fast corner, and `core_clk` port skew is 0.338 ns. The clock report passes:
-`core_clk` skew is 0.693 ns against the specification's 0.80. Release 1.2
-is still not signed off, because one of the project's own checks misses,
-and it is listed in `signoff/pending`: at the slow corner the AXI reset's
-assertion misses setup into the register block's `core_clk` logic by
-0.202 ns (13 endpoints).
+r33's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
+among them (28 checks, with `--record`, at `46e2c87`).
+Setup is met with +0.115 ns at the slow corner, hold with +0.081 ns at the
+fast corner, `core_clk` port skew is 0.329 ns and the register clock pin
+slew 68 ps at the typical corner. The clock report passes: `core_clk` skew
+is 0.775 ns against the specification's 0.80. Release 1.2 is still not
+signed off, because one of the project's own checks misses, and it is
+listed in `signoff/pending`: at the slow corner the AXI reset's assertion
+misses setup into the register block's error-flag clock gate by 0.039 ns
+(one endpoint).
 
 Release 1.1, at commit `161803f`, stays the signed-off release. Its release run is r22, repeated by r23 (`doc/release_notes.rst`).
 
-The table gives every target against r32's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r32's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
+The table gives every target against r33's figures. The bench rows come from the bench runs of the same sign-off run. The pictures show r33's routed layout, and its spare clusters in `runs/emr_demod_spares.png`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| bins per channel | 6 to 8 | 8 (the bench also passes at 6, `make bench-bins6`) | r32, bench `workload` |
-| bin updates per sample period | 16 x BINS = 128 | 128 | r32, bench `workload` |
-| latency, last sample to last channel record | at most 144 cycles | 136 | r32, bench `workload` |
-| core_clk setup, slow corner, extracted | met at 6.944 ns | met, +0.100 ns | r32 sign-off |
-| hold, every corner and mode | met | met, +0.081 ns at the fast corner | r32 sign-off |
-| port skew | at most 0.5 ns | 0.338 ns | r32 sign-off |
-| slew, load and fanout | within Liberty's limits | no miss | r32 sign-off |
-| register clock pin slew, typical corner | at most 150 ps | 84 ps | r32 sign-off |
-| reset synchronizers (crossings) | first stage feeds one flop | pass | r32 sign-off |
-| reset assertion through the clear arcs | met at the slow and fast corners | **-0.202 ns (AXI reset into core_clk, 13 endpoints) at the slow corner (open)**; core reset into the SRAM inputs +0.441 ns and into axi_clk +1.353 ns; fast corner met | r32, `make reset-arcs` |
-| routing, antennas, DRC, LVS | no violation | pass | r32 sign-off |
-| static IR drop | at most 3% per rail | 0.07% | r32 sign-off |
-| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | 0.693 ns, 0.189 ns | r32 clock report |
-| coarse / fine standard-cell power | at most 15% | 14.8% | r32 final netlist |
-| hover / fine standard-cell power | at most 40% | 27.0% | r32 final netlist |
-| spare clusters | about 60 on a 150 um grid | 68 clusters, 1,502 cells, all in place at every stage | r32 |
-| free loads for a spare flop | one on each reset net and clock leaf | reset nets 785 of 785; clock leaves 1,342 of 1,359 | r32 flow report |
-| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r32 netlist, bench |
-| coverage | at least 90% | pass | r32 sign-off |
-| mutants | 85% of all, 70% of control | pass | r32 sign-off |
-| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r32 |
+| bins per channel | 6 to 8 | 8 (the bench also passes at 6, `make bench-bins6`) | r33, bench `workload` |
+| bin updates per sample period | 16 x BINS = 128 | 128 | r33, bench `workload` |
+| latency, last sample to last channel record | at most 144 cycles | 136 | r33, bench `workload` |
+| core_clk setup, slow corner, extracted | met at 6.944 ns | met, +0.115 ns | r33 sign-off |
+| hold, every corner and mode | met | met, +0.081 ns at the fast corner | r33 sign-off |
+| port skew | at most 0.5 ns | 0.329 ns | r33 sign-off |
+| slew, load and fanout | within Liberty's limits | no miss | r33 sign-off |
+| register clock pin slew, typical corner | at most 150 ps | 68 ps | r33 sign-off |
+| reset synchronizers (crossings) | first stage feeds one flop | pass | r33 sign-off |
+| reset assertion through the clear arcs | met at the slow and fast corners | **-0.039 ns (AXI reset into core_clk, one endpoint) at the slow corner (open)**; core reset into the SRAM inputs +0.127 ns and into axi_clk +1.339 ns; fast corner met | r33, `make reset-arcs` |
+| routing, antennas, DRC, LVS | no violation | pass | r33 sign-off |
+| static IR drop | at most 3% per rail | 0.07% | r33 sign-off |
+| clock skew, slow corner | core_clk 0.80 ns, axi_clk 0.50 ns (specification) | 0.775 ns, 0.201 ns | r33 clock report |
+| coarse / fine standard-cell power | at most 15% | 14.8% | r33 final netlist |
+| hover / fine standard-cell power | at most 40% | 26.9% | r33 final netlist |
+| spare clusters | about 60 on a 150 um grid | 68 clusters, 1,502 cells, all in place at every stage | r33 |
+| free loads for a spare flop | one on each reset net and clock leaf | reset nets 785 of 785; clock leaves 1,342 of 1,359 | r33 flow report |
+| version field | one tie cell per bit, 0x01 | 8 tie cells, reads 0x01 | r33 netlist, bench |
+| coverage | at least 90% | pass | r33 sign-off |
+| mutants | 85% of all, 70% of control | pass | r33 sign-off |
+| outline | 1.7:1 at 53% starting utilization | die 1987.20 x 1190.70 um, as 1.1 | r33 |
 
 ## What is closed and what is open
 
@@ -99,19 +99,21 @@ Release 1.2, closed:
   typical one) a driver one size larger, or a clock buffer at those pins'
   centre; each round also brings the port registers within 0.25 ns of
   their clock's mean arrival, and removes rebuffer cells whose only load
-  is another buffer (`flow/clocks.tcl`, `flow/routing.tcl`).
+  is another buffer (`flow/clocks.tcl`, `flow/routing.tcl`). On r33 the
+  port skew is 0.329 ns and the clock pin slew 68 ps, and the 102 series
+  rebuffers that r32 carried are gone.
 - The flow's setup repair, at the tree, at global route, in both extracted
   rounds and in the routed timing fix, sees the reset assertion through
   the set and clear arcs into the SRAM inputs and into the other clock
   (`flow/reset_paths.tcl`); the paths into the domain's own registers and
   clock gates, into the outputs and from the inputs are false paths for
-  the repair alone, and hold is repaired with the arcs off. On r32 the core
-  reset into the SRAM inputs meets setup with +0.441 ns.
+  the repair alone, and hold is repaired with the arcs off. On r33 the core
+  reset into the SRAM inputs meets setup with +0.127 ns.
 - A clock gate across a macro row from most of its registers moves to
   them before the tree, and a gated branch more than 0.1 ns past the
   tree's target sheds levels until it reaches the target; each extracted
-  round's skew trim does the same for gates past its band. r32's
-  `core_clk` skew is 0.693 ns, within the specification's 0.80.
+  round's skew trim does the same for gates past its band. r33's
+  `core_clk` skew is 0.775 ns, within the specification's 0.80.
 - The front-end output registers hold in the cycle of a strobe that
   withdraws the first slot, so the mend keeps the alignment logic off
   their gate's compare.
@@ -130,25 +132,28 @@ Release 1.2, closed:
   with invariants on the aligned period, on the idle period before the
   first slot and on a withdrawn slot), and the four-state reset check
   passes.
-- The test-enable tree check passes on r32: every clock gate takes its
+- The test-enable tree check passes on r33: every clock gate takes its
   test enable from the built tree.
-- r32's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r32's figures). `signoff run --release` on r32 passed as well.
+- r33's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r33's figures).
 
 Release 1.2, open:
 
-- The AXI reset's assertion misses setup into the register block's
-  `core_clk` logic at the slow corner by 0.202 ns, on 13 endpoints, all
-  through the clear of `u_axi.axi_address[10]`. The worst path runs
-  through two hold cells (0.68 and 0.65 ns) that the hold repair put on
-  the `axi_clk` to `core_clk` crossing.
+- The AXI reset's assertion misses setup at the slow corner by 0.039 ns
+  on one endpoint, through the clear of `u_axi.axi_address[3]` into the
+  enable of the register block's error-flag clock gate
+  (`u_registers.u_errors_gate`). The path runs through a 0.68 ns hold
+  cell that the hold repair put on the `axi_clk` to `core_clk` crossing.
   Whether an SRAM access disturbed by a core reset can matter after the
   reset is not analysed.
 - Reset assertion into the output ports, and into the domain's own flops,
   is not timed. The domain's flops are held in reset; the ports' timing
   after an assertion is left to the top.
-- Two figures are within their limits but worse than r31's: the
-  `core_clk` port skew (0.338 ns of 0.5, r31: 0.336) and the register
-  clock pin slew at the typical corner (84 ps of 150, r31: 78).
+- The flow's port-register band counts from the mean arrival over the
+  port registers, while sign-off's port skew counts from the mean over
+  all of the clock's registers, about 0.1 ns later on this layout. r33's
+  worst port register at sign-off, the early
+  `u_records.g_channel[2].summary[44]`, lies inside the flow's 0.25 ns
+  band and 0.329 ns from sign-off's mean.
 - Until the first slot after a stop-mode commit every strobe aligns the
   timer, as the specification's rule gives, so a front end whose strobes
   come 63 cycles apart or less keeps the block idle and starts no slot.
