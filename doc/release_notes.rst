@@ -8,7 +8,8 @@ Release 1.2 of ``emr_demod`` adds spare cell clusters and a version field
 that a metal change can set, and mends four RTL defects found after its
 first layout (r26). Its latency and throughput are those of 1.1. Its layout
 is r33: ``make signoff`` in an empty build folder of a clean clone at
-``46e2c87``. Its ``signoff run`` ends SIGNOFF PASS, and the clock report
+``46e2c87``. Its ``signoff run`` and ``signoff run --release`` (at
+``435ab5e``) end SIGNOFF PASS, and the clock report
 meets the ``core_clk`` skew target (0.775 ns), but the reset clear-arc check
 misses: the AXI reset's assertion into the register block's error-flag
 clock gate by 0.039 ns at the slow corner. So it is not signed off. Release 1.1

@@ -136,7 +136,9 @@ Setup +0.115 ns at the slow corner, hold +0.081 ns at the fast corner,
 at the typical corner (``u_readout.g_lane[0].round_write``), IR drop
 0.072%. The exceptions are the SDC's five, unchanged; they cover 10,768
 endpoints of 33,931 (r32: 10,764 of 33,929). Which four endpoints are new
-was not traced; the record now holds r33's counts.
+was not traced; the record now holds r33's counts. ``signoff run --release`` on the
+same build, with the clone at ``435ab5e`` (documents and records only),
+also ended SIGNOFF PASS (29 checks, the record among them).
 
 The project checks::
 

@@ -22,7 +22,8 @@ strobe at phase 63 of the last idle period before the first slot that
 did not align the timer. Its latency and throughput are those of 1.1.
 
 r33's `signoff run` ends SIGNOFF PASS: every check passed, DRC and LVS
-among them (28 checks, with `--record`, at `46e2c87`).
+among them (28 checks, with `--record`, at `46e2c87`), and `signoff run
+--release` passed too (29 checks, the record among them, at `435ab5e`).
 Setup is met with +0.115 ns at the slow corner, hold with +0.081 ns at the
 fast corner, `core_clk` port skew is 0.329 ns and the register clock pin
 slew 68 ps at the typical corner. The clock report passes: `core_clk` skew
@@ -134,7 +135,7 @@ Release 1.2, closed:
   passes.
 - The test-enable tree check passes on r33: every clock gate takes its
   test enable from the built tree.
-- r33's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r33's figures).
+- r33's `signoff run` passed every check: design, size, structure, placement, bench, antenna, grid, crossings, coverage, parasitics, electrical, corners, slack, equivalence, gate-level simulation, exceptions, clocks, constrained, sdc, macros, routing, power, IR drop, mutants, the RTL comparison, LVS, DRC and the goals, and the record (`runs/signoff.csv` holds r33's figures). `signoff run --release` on r33 passed as well.
 
 Release 1.2, open:
 
@@ -253,7 +254,7 @@ and the floorplan check's own failing-input test), the flow on to the
 spares stage with the constrained and floorplan checks and their self-test
 there, the covering proof, the covering assertions from random two-state
 starts, the test-enable check, and `signoff run --early` on the placed
-database. On a clean clone at `f0649b0` it took 10.0 minutes, beside a sign-off run.
+database. On a clean clone at `435ab5e` it took 9.8 minutes, beside a sign-off run.
 
 | target | what it makes |
 |---|---|
